@@ -36,8 +36,8 @@ proc snap {value step} {
 }
 
 # Cell area
-# The die is sized for the netlist with its scan flops, which are swapped in
-# at the end of this stage and are about a quarter larger than plain ones.
+# Scan flops are swapped in at the end of this stage and are about a
+# quarter larger than plain ones, so the utilization counts their twins.
 set cell_area 0.0
 set scan_extra 0.0
 set macro_area 0.0
@@ -68,16 +68,14 @@ if {[llength $eb_insts] != 4 || [llength $state_insts] != 5} {
 }
 
 # Outline
-# The die is 1.5:1 with an equal margin on every side, so the core is a
-# little wider than 1.5:1.
-set needed_area [expr {($cell_area + $scan_extra + $macro_area) / $target_utilization}]
+# The outline has been fixed since the RTL freeze, so the die no longer
+# follows the netlist's area. The floorplan check holds the utilization
+# that results to its target.
 set margin $core_margin
-set slope [expr {2.0 * $margin * ($die_aspect - 1.0)}]
-set core_height [expr {(-$slope + sqrt($slope * $slope + 4.0 * $die_aspect * $needed_area)) / (2.0 * $die_aspect)}]
-set core_height [snap $core_height 0.27]
-set core_width [snap [expr {$needed_area / $core_height}] 0.054]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width $fixed_die_width
+set die_height $fixed_die_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]

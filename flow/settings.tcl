@@ -9,9 +9,12 @@ set buffer_master BUFx2_ASAP7_75t_$primary_vt
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
 
 # Floorplan
-# Utilization counts standard cells, scan flops included, and macros over
-# the core. The margin is eight rows, which also keeps the core corner on
-# the site, row and M4/M5 track grids.
+# The outline is the one at RTL freeze: 1.5:1, sized then for 46%
+# utilization (standard cells with their scan twins and macros over the
+# core). The margin is eight rows, which also keeps the core corner on the
+# site, row and M4/M5 track grids.
+set fixed_die_width 171.45
+set fixed_die_height 114.21
 set target_utilization 0.46
 set die_aspect 1.5
 set core_margin 2.16

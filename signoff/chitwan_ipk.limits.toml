@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 placed cells; this is a ceiling of twice that
-cells = 96000
+# planned size in placed standard cells, corrected after trial synthesis at
+# the largest calendar depth (32); synthesis may hold 1.5 times this
+cells = 42000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +79,9 @@ output_ns = [0.0, 1.8]
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 212.0
+
+# outline fixed at RTL freeze: 1.5:1 at 46% starting utilization,
+# 171.45 x 114.21 um
+[[goal]]
+figure = "die_area_um2"
+max = 19600
