@@ -71,7 +71,7 @@ with the same layout.
      - 0 markers beyond the 15 rules that stock blocks break (27,181), LVS clean, 0 router violations
      - signoff-1
    * - Power, IR drop
-     - POWER_FIG
+     - 31.8 mW at TT, static drop 1.32% of VDD and 1.21% of VSS
      - signoff-2
 
 The project's own checks (run ``checks-1``, ``make checks`` on the same
