@@ -165,13 +165,14 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds &: $(PNR_DIR)/gds.sha
 		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 		-rd black_boxes="$(MACROS)" 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
 
-# Views for the top level: GDS, LEF abstract, Liberty at SS, TT and FF
-# (one session each), netlist, parasitics and the SDC of both modes
-HANDOFF_ENV = DESIGN=$(DESIGN) PNR_THREADS=$(PNR_THREADS) HANDOFF_DB=$(PNR_DIR)/5_final.odb \
-	HANDOFF_SPEF=$(PNR_DIR)/5_final.spef
+# Views for the top level: GDS, LEF abstract, netlist, the SDC of both
+# modes, and parasitics and a Liberty model at SS, TT and FF (one session
+# each), with the pin order read from the routed DEF
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_ENV = DESIGN=$(DESIGN) PNR_THREADS=$(PNR_THREADS) HANDOFF_DB=$(PNR_DIR)/5_final.odb
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
-	$(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-	$(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN)_pins.csv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 
 handoff: $(HANDOFF_FILES) $(PNR_DIR)/images/6_final.png
 
@@ -180,10 +181,6 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(PNR_DIR)/5_final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN).spef: $(PNR_DIR)/5_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -197,12 +194,30 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/5_final.odb $(SDC_FILES) flow/handoff
 	$(HANDOFF_ENV) HANDOFF_VIEW=sdc HANDOFF_LIBS="$(SS_LIBS)" HANDOFF_SDC=sdc/$*.sdc HANDOFF_FILE=$@ \
 		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_sdc.log
 
+# Order along each edge, from the south or west end
+$(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(PNR_DIR)/5_final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $< --out $@ --summary $(HANDOFF_DIR)/$(DESIGN)_pin_buses.csv
+
+# Sign-off corners and their libraries and extraction models. The kit's
+# rules hold a single model, so the three SPEF files carry the same values.
 HANDOFF_LIBS_ss = $(SS_LIBS)
 HANDOFF_LIBS_tt = $(TT_LIBS)
 HANDOFF_LIBS_ff = $(FF_LIBS)
+HANDOFF_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RC_MODEL_ss = 0
+HANDOFF_RC_MODEL_tt = 0
+HANDOFF_RC_MODEL_ff = 0
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.spef $(SDC_FILES) flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(PNR_DIR)/5_final.odb $(HANDOFF_RC_RULES) flow/handoff.tcl
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=spef HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* \
+		HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$*) HANDOFF_FILE=$@ \
+		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_spef.log
+
+# The functional mode's timing, from the SDC without input drivers
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(SDC_FILES) flow/handoff.tcl
 	@mkdir -p $(@D) $(PNR_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(SDC_FUNC) \
-		HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_FILE=$@ \
+		HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_FILE=$@ \
 		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_lib.log
