@@ -221,3 +221,22 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_
 	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(SDC_FUNC) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_FILE=$@ \
 		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_lib.log
+
+# A few ports' arcs in the SS model beside the block's own timing of the
+# same ports, with and without on-chip variation; the load is the SDC's
+.PHONY: handoff-compare
+HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
+HANDOFF_COMPARE_PORTS ?= rx_data0[0] seg_ready ring_in_valid scan_in[0] core_rst_n \
+	seg_valid seg_data[0] ring_out_valid scan_out[0]
+HANDOFF_COMPARE_LOAD ?= 2
+HANDOFF_COMPARE_ENV = PORT_LIBS="$(SS_LIBS)" PORT_DB=$(PNR_DIR)/5_final.odb PORT_SDC=$(SDC_FUNC) \
+	PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef PORT_NAMES="$(HANDOFF_COMPARE_PORTS)"
+
+handoff-compare: $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss.spef scripts/liberty_arcs.py scripts/port_timing.tcl
+	@mkdir -p $(HANDOFF_COMPARE_DIR)
+	$(PYTHON) scripts/liberty_arcs.py $< --load $(HANDOFF_COMPARE_LOAD) --pins $(HANDOFF_COMPARE_PORTS) \
+		--out $(HANDOFF_COMPARE_DIR)/model_ss.csv
+	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss.csv \
+		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss.log
+	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss_no_derate.csv PORT_NO_DERATE=1 \
+		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss_no_derate.log
