@@ -10,3 +10,4 @@ signoff-1,signoff,32,+110.2,0,+10.7,0,0,41805,7002,runs/04_first_signoff.rst
 signoff-2,signoff gatesim power ir,32,,,,,,41805,7002,runs/04_first_signoff.rst
 checks-1,own checks,32,,,,,,41805,7002,runs/04_first_signoff.rst
 signoff-3,signoff pass,32,+110.2,0,+10.7,0,0,41805,7002,runs/06_signoff_pass.rst
+handoff-1,hand-off views,32,+51.9,0,+4.7,,0,42557,7042,runs/09_handoff_views.rst

@@ -95,7 +95,8 @@ to a folder of your choice (we keep it under `/var/cache`).
 | `make ci` | the test command: the sign-off's source checks and mutants, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
 | `make signoff` | the whole sign-off and the project's own checks (`make checks`) |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC for both modes in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC for both modes and the pin order in `build/handoff/` |
+| `make handoff-compare` | a few port arcs of the SS model beside the block's own timing of the same ports |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
 
 A stage reruns when the content of its inputs changes, not their dates.
