@@ -97,7 +97,7 @@ module ipk_calendar #(
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       logic       level2_write;
       logic       level2_clk;
-      logic       valid_row [CAL_L2_DEPTH];
+      logic [CAL_L2_DEPTH-1:0] valid_row;
       logic [5:0] chan_row [CAL_L2_DEPTH];
 
       assign level2_write = write_ok & level2_address & (active != 1'(bank)) & (write_group == 3'(group));
@@ -127,7 +127,9 @@ module ipk_calendar #(
         end
       end
 
-      assign level2_valid[bank][group] = valid_row;
+      for (genvar entry = 0; entry < CAL_L2_DEPTH; entry++) begin : g_valid
+        assign level2_valid[bank][group][entry] = valid_row[entry];
+      end
       assign level2_chan[bank][group] = chan_row;
     end
   end

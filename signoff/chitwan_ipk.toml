@@ -122,12 +122,3 @@ modes = ["func"]
 from = ["core_rst_n", "rx_rst_n*", "ring_rst_n"]
 to = ["u_lane*.u_core_reset_sync_rx.stage*", "u_lane*.u_lane_reset_sync_core.stage*", "u_ring.u_ring_reset_sync_core.stage*", "u_ring.u_core_reset_sync_ring.stage*"]
 reason = "a reset entering a running domain: assertion and release both pass a two-stage synchronizer"
-
-# The calendar's shadow rows sit behind clock gates whose enable includes the
-# reset; the register-by-register comparison leaves their next states
-# undecided or different, while the equivalence check of the placed netlist
-# against the RTL from reset (make equiv) proves them. What they feed rests on
-# the random runs.
-[[retimed]]
-registers = ["u_calendar.*"]
-reason = "clock-gated calendar rows: proved equal to the RTL from reset by the project's equivalence check, not register by register"
