@@ -224,6 +224,38 @@ for {set lane 0} {$lane < 4} {incr lane} {
 set_io_pin_constraint -pin_names $east_ports -region right:*
 set_io_pin_constraint -pin_names $north_ports -region top:*
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
+
+# Pin order
+# Every interface keeps one fixed order, buses in index order, so that the
+# top can route to the same pins after any rerun of this stage.
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+set pin_groups {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    lappend pin_groups [concat rx_clk$lane rx_rst_n$lane [bus_bits rx_ctl$lane 5] [bus_bits rx_data$lane 64]]
+}
+lappend pin_groups [concat seg_ready seg_valid [bus_bits seg_desc 24] [bus_bits seg_data 256]]
+lappend pin_groups [concat core_clk core_rst_n ring_clk ring_rst_n ring_in_valid [bus_bits ring_in_data 8] \
+    ring_out_valid [bus_bits ring_out_data 8]]
+set scan_pins [list scan_en test_mode]
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend pin_groups $scan_pins
+
+set grouped [concat {*}$pin_groups]
+if {[lsort $grouped] ne [lsort [concat $west_ports $east_ports $north_ports $south_ports]]} {
+    error "the pin groups must hold every port once"
+}
+foreach group $pin_groups {
+    set_io_pin_constraint -group -order -pin_names $group
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $core_margin
 
 # Taps
