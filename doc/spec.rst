@@ -371,9 +371,12 @@ and one on ``ring_clk`` (``scan_in[15]``). A chain stays inside its clock
 domain, so no lockup latches are needed. The RTL ties ``scan_out`` to 0. The
 flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after the first global placement, with balanced lengths
-in each domain. The reset synchronizers' flops have an asynchronous clear and
-stay off the chains. ``test_mode`` bypasses the reset synchronizers so that
-shift is not disturbed.
+in each domain. Within a chain the flops behind one clock gate follow each
+other, so that few shift paths run between two gated branches of the clock
+tree, where skew and derates would call for hold buffers. The reset
+synchronizers' flops have an asynchronous clear and stay off the chains.
+``test_mode`` bypasses the reset synchronizers so that shift is not
+disturbed.
 
 Resets
 ------

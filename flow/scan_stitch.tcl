@@ -4,23 +4,31 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock domains
+# Clock domains and branches
 # A flop belongs to the clock port that its CLK pin reaches back through
-# buffers, inverters and clock gates.
-proc clock_port {net} {
+# buffers, inverters and clock gates. Its branch is the clock gate nearest
+# to its CLK pin, or the port for a flop behind no gate.
+proc clock_source {net} {
     global clock_gate_pattern
+    set gate ""
     for {set step 0} {$step < 64} {incr step} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                if {$gate eq ""} {
+                    set gate [$bterm getName]
+                }
+                return [list [$bterm getName] $gate]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            return {}
         }
         set inst [$driver getInst]
         if {[regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
+            if {$gate eq ""} {
+                set gate [$inst getName]
+            }
             set net [[$inst findITerm CLK] getNet]
             continue
         }
@@ -31,11 +39,11 @@ proc clock_port {net} {
             }
         }
         if {[llength $inputs] != 1} {
-            return ""
+            return {}
         }
         set net [[lindex $inputs 0] getNet]
     }
-    return ""
+    return {}
 }
 
 # Source of a data net through buffers and inverters: a register's
@@ -70,6 +78,7 @@ proc data_source {net} {
 }
 
 set domain_of [dict create]
+set branch_of [dict create]
 set clock_cache [dict create]
 set flops {}
 foreach inst [$block getInsts] {
@@ -79,13 +88,14 @@ foreach inst [$block getInsts] {
     set clock_net [[$inst findITerm CLK] getNet]
     set key [$clock_net getName]
     if {![dict exists $clock_cache $key]} {
-        dict set clock_cache $key [clock_port $clock_net]
+        dict set clock_cache $key [clock_source $clock_net]
     }
-    set clock [dict get $clock_cache $key]
+    lassign [dict get $clock_cache $key] clock branch
     if {$clock eq ""} {
         error "cannot trace the clock of [$inst getName]"
     }
     dict set domain_of [$inst getName] $clock
+    dict set branch_of [$inst getName] $branch
     lappend flops $inst
 }
 
@@ -168,6 +178,38 @@ proc chain_order {points} {
     return $order
 }
 
+# Branches along a chain
+# The flops of one clock branch follow each other in the order that the
+# serpentine gives them, and the branches follow by their mean place in it.
+# A link between two gated branches sees the skew between their subtrees and
+# the derates on both, with no common clock path to take them back, so each
+# such link tends to need a hold buffer. The gated branches interleave, so
+# the chains get longer wires in return.
+proc branch_order {order} {
+    global branch_of
+    set members [dict create]
+    set place 0
+    foreach inst $order {
+        dict lappend members [dict get $branch_of [$inst getName]] [list $place $inst]
+        incr place
+    }
+    set groups {}
+    dict for {branch entries} $members {
+        set sum 0
+        foreach entry $entries {
+            incr sum [lindex $entry 0]
+        }
+        lappend groups [list [expr {double($sum) / [llength $entries]}] $entries]
+    }
+    set result {}
+    foreach group [lsort -real -index 0 $groups] {
+        foreach entry [lindex $group 1] {
+            lappend result [lindex $entry 1]
+        }
+    }
+    return $result
+}
+
 # Domains with several chains are cut into strips of equal flop count
 # across the long side of the core.
 set chain_flops [dict create]
@@ -181,7 +223,7 @@ dict for {clock chains} $chains_of {
     for {set part 0} {$part < $parts} {incr part} {
         set first [expr {$part * $count / $parts}]
         set last [expr {($part + 1) * $count / $parts - 1}]
-        dict set chain_flops [lindex $chains $part] [chain_order [lrange $points $first $last]]
+        dict set chain_flops [lindex $chains $part] [branch_order [chain_order [lrange $points $first $last]]]
     }
 }
 
@@ -199,6 +241,15 @@ dict for {chain order} $chain_flops {
         set tail [lindex $order $k]
         set order [concat [lreplace $order $k $k] [list $tail]]
         dict set chain_flops $chain $order
+    }
+}
+
+set branch_links 0
+dict for {chain order} $chain_flops {
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[dict get $branch_of [$previous getName]] ne [dict get $branch_of [$inst getName]]} {
+            incr branch_links
+        }
     }
 }
 
@@ -301,4 +352,4 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chain_flops] {
     lappend summary "$chain:$clock:[llength $order]"
 }
 close $listing
-puts "Scan stitch: [llength $flops] flops in [dict size $chain_flops] chains ($summary), [dict size $first_stages] synchronizer first stages kept off chain ends"
+puts "Scan stitch: [llength $flops] flops in [dict size $chain_flops] chains ($summary), [dict size $first_stages] synchronizer first stages kept off chain ends, $branch_links links between clock branches"
