@@ -4,7 +4,8 @@
 # miss or when it cannot run.
 
 .PHONY: checks checks-placed checks-clock-tree checks-gray checks-gray-placed checks-vt checks-vt-placed \
-	checks-m7 checks-utilization checks-scan checks-scan-placed checks-x clean-checks
+	checks-m7 checks-utilization checks-scan checks-scan-placed checks-x clean-checks \
+	hold-buffers-cts hold-buffers-route
 
 # One check at a time, so that the thread counts below hold.
 .NOTPARALLEL: checks checks-placed
@@ -145,3 +146,19 @@ checks-x: design.json $(MACRO_MODELS)
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
+
+# Hold buffers by the path each serves, after the trees and after routing
+# $(call hold_buffers,DEF,SPEF,EARLIER_DEF,NAME)
+hold_buffers = $(VIEW_ENV) PNR_LIBS="$(SS_LIBS)" PNR_FAST_LIBS="$(FF_LIBS)" PNR_SDC=$(PNR_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DEF=$(1) HOLD_SPEF=$(2) HOLD_EARLIER_DEF=$(3) HOLD_REPORT=$(CHECKS_DIR)/$(4).rpt \
+	HOLD_LISTING=$(CHECKS_DIR)/$(4).txt $(PNR_CMD) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS_DIR)/$(4).log
+
+hold-buffers-cts: $(PNR_DIR)/3_cts.def $(PNR_DIR)/2_place.def
+	@mkdir -p $(CHECKS_DIR)
+	$(call hold_buffers,$<,,$(PNR_DIR)/2_place.def,hold_buffers_cts)
+	@cat $(CHECKS_DIR)/hold_buffers_cts.rpt
+
+hold-buffers-route: $(PNR_DIR)/4_route.def $(PNR_DIR)/4_route.spef $(PNR_DIR)/3_cts.def
+	@mkdir -p $(CHECKS_DIR)
+	$(call hold_buffers,$<,$(PNR_DIR)/4_route.spef,$(PNR_DIR)/3_cts.def,hold_buffers_route)
+	@cat $(CHECKS_DIR)/hold_buffers_route.rpt
