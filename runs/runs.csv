@@ -10,3 +10,7 @@ signoff-1,signoff,32,+110.2,0,+10.7,0,0,41805,7002,runs/04_first_signoff.rst
 signoff-2,signoff gatesim power ir,32,,,,,,41805,7002,runs/04_first_signoff.rst
 checks-1,own checks,32,,,,,,41805,7002,runs/04_first_signoff.rst
 signoff-3,signoff pass,32,+110.2,0,+10.7,0,0,41805,7002,runs/06_signoff_pass.rst
+hold-base,gds,32,+103.6,0,+11.3,0,0,41805,7002,runs/08_hold_repair.rst
+hold-1,gds,32,+45.7,0,+12.3,0,0,40210,6858,runs/08_hold_repair.rst
+slack-base,signoff slack,32,+110.2,0,+10.7,,,41805,7002,runs/08_hold_repair.rst
+slack-hold-1,signoff slack electrical clocks routing,32,+52.8,0,+11.4,,0,40210,6858,runs/08_hold_repair.rst
