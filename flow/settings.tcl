@@ -116,8 +116,11 @@ set cts_setup_margin 0
 set cts_hold_margin 15
 
 # Routing
+# Repair on global routes aims 60 ps beyond met: after the tree the core
+# paths sit within about 45 ps of the period, and the margin keeps the
+# block's setup apart from what extraction and the top's own timing move.
 set global_route_adjustment 0.25
-set route_setup_margin 0
+set route_setup_margin 60
 set route_hold_margin 15
 # Detailed routing starts only from global routes within these slacks (ps).
 set route_setup_gate -20
