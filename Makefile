@@ -158,9 +158,12 @@ early-synth: $(SYN_NETLIST)
 
 # The whole sign-off and the project's own checks, from whatever the flow
 # must rebuild; both run to their end, and either failing fails the target.
+# A release run records its figures: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
 signoff: all views
 	scripts/ci_steps.sh \
-		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8" \
+		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
 		"$(MAKE) checks"
 
 # Continuous integration: the sign-off's source checks, the flow through
