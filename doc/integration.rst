@@ -114,7 +114,10 @@ specification (section Resets). Note that a lane reset or a core reset drops
 lock, so segments stop until the next markers on all four lanes.
 
 ``test_mode`` bypasses the reset synchronizers for scan and must be 0 in
-functional use, together with ``scan_en``.
+functional use, together with ``scan_en``. With ``test_mode`` 1 the reset
+pins reach the registers directly. The block's ``shift`` constraints leave
+those paths untimed, because the scan flops load ``scan_in`` while
+``scan_en`` is 1, so a chip-level capture mode must bound them itself.
 
 Configuration ring
 ------------------

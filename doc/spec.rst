@@ -439,6 +439,17 @@ synchronizer stage must stay within 200 ps. Every other crossing keeps a
 bound of at most 1204.58 ps. There is no clock group and no blanket false
 path.
 
+Every bound names the flops it is meant for. A reset pin is bounded only to
+its synchronizer stages: the asynchronous clear of both stages in its own
+domain, and the first stage in each other domain that it resets. The
+registers behind a synchronizer see the reset from its last stage, on their
+own clock. In ``shift`` the bypass also takes each reset pin to the data
+input of every scan flop in those domains, to the calendar's clock-gate
+enables and to the elastic buffers' write enables. While ``scan_en`` is 1 the
+flops load ``scan_in``, the gates are held open and no chain reads the
+macros, so these paths carry no bound. A capture mode at chip level, with
+``test_mode`` 1 and ``scan_en`` 0, would have to time them.
+
 Ports and budgets
 -----------------
 

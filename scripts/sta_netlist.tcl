@@ -39,12 +39,46 @@ proc behind_open_gate {cell} {
     return 0
 }
 
+# With test_mode at 1 the synchronizer bypass takes the reset pins to
+# registers' data pins, and those paths carry no bound, because the flops
+# become scan flops that load scan_in in shift. An end that only the reset
+# pins (the inputs without a delay) reach is counted apart in that mode.
+set unclocked_inputs {}
+foreach finding [sta::check_timing_cmd 1 0 0 0 0 0 0] {
+    lappend unclocked_inputs {*}[lrange $finding 1 end]
+}
+
+set test_mode_loads [get_pins -quiet -of_objects [get_nets -quiet test_mode]]
+set test_mode_on [expr {[llength $test_mode_loads]
+    && [sta::pin_sim_logic_value [lindex $test_mode_loads 0]] eq "1"}]
+
+proc reset_bypass_only {pin} {
+    if {!$::test_mode_on} {
+        return 0
+    }
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    if {![llength $starts]} {
+        return 0
+    }
+    foreach start $starts {
+        if {[get_full_name $start] ni $::unclocked_inputs} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set unconstrained {}
 set behind_gates 0
+set bypass_only 0
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     foreach pin_name [lrange $finding 1 end] {
         set pin [endpoint $pin_name]
         if {[llength [find_timing_paths -to $pin -path_delay max]]} {
+            continue
+        }
+        if {[reset_bypass_only $pin]} {
+            incr bypass_only
             continue
         }
         set starts [get_fanin -to $pin -startpoints_only -only_cells -flat]
@@ -128,6 +162,7 @@ puts $report "netlist                  $::env(STA_NETLIST)"
 puts $report "constraints              $::env(STA_SDC)"
 puts $report "unconstrained endpoints  [llength $unconstrained] $unconstrained"
 puts $report "untimed behind open gates $behind_gates"
+puts $report "untimed, reset bypass only $bypass_only"
 puts $report "unbounded inputs         [llength $unbounded_inputs] $unbounded_inputs"
 puts $report "unbounded crossings      $unbounded_crossings"
 puts $report [format "%-9s %12s %12s" clock "setup (ps)" "hold (ps)"]

@@ -65,26 +65,32 @@ set_max_delay -ignore_clock_latency -from $reply -to [get_clocks ring_clk] $ring
 set_false_path -hold -from $reply -to [get_clocks ring_clk]
 
 # Reset pins
-# Each reset pin clears its own domain's synchronizer at once and enters the
-# other domains through plain two-stage synchronizers. In shift mode the
-# bypass takes it straight to the registers of the same domains.
-set reset_clocks {
-    core_rst_n {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}
-    rx_rst_n0  {rx_clk0 core_clk}
-    rx_rst_n1  {rx_clk1 core_clk}
-    rx_rst_n2  {rx_clk2 core_clk}
-    rx_rst_n3  {rx_clk3 core_clk}
-    ring_rst_n {ring_clk core_clk}
-}
-set bound [dict create core_clk $core_period ring_clk $ring_bound]
+# Each reset pin is bounded only to its synchronizer stages: the
+# asynchronous clear of both stages in its own domain, and the first stage's
+# data pin in every other domain it resets. Registers behind a synchronizer
+# see the reset only from its last stage, which is timed on its own clock.
+# In shift mode the bypass also takes each pin to the data pin of every
+# scan flop in those domains, to the calendar's gate enables and to the
+# elastic buffers' write enables. While scan_en is 1 the flops load scan_in,
+# the gates are held open and no chain reads the macros, so a reset edge at
+# these ends changes nothing that shift loads. They are left unbounded
+# rather than excepted by the thousand.
+set reset_ends [list \
+    core_rst_n [list u_core_reset_sync.stage* $core_period \
+                    u_lane*.u_core_reset_sync_rx.stage1* $lane_period \
+                    u_ring.u_core_reset_sync_ring.stage1* $ring_bound] \
+    ring_rst_n [list u_ring.u_ring_reset_sync.stage* $ring_bound \
+                    u_ring.u_ring_reset_sync_core.stage1* $core_period]]
 foreach lane {0 1 2 3} {
-    dict set bound rx_clk$lane $lane_period
+    lappend reset_ends rx_rst_n$lane [list \
+        u_lane$lane.u_lane_reset_sync.stage* $lane_period \
+        u_lane$lane.u_lane_reset_sync_core.stage1* $core_period]
 }
-dict for {reset clocks} $reset_clocks {
-    foreach clock $clocks {
-        # A reset pin has no clock, so its paths into each domain get one
-        # period of that domain's clock and no hold check.
-        set_max_delay -ignore_clock_latency -from [get_ports $reset] -to [get_clocks $clock] [dict get $bound $clock]
-        set_false_path -hold -from [get_ports $reset] -to [get_clocks $clock]
+dict for {reset ends} $reset_ends {
+    foreach {stages bound} $ends {
+        # A reset pin has no clock, so each synchronizer stage gets one
+        # period of its own clock and no hold check.
+        set_max_delay -ignore_clock_latency -from [get_ports $reset] -to [get_cells $stages] $bound
+        set_false_path -hold -from [get_ports $reset] -to [get_cells $stages]
     }
 }
