@@ -155,7 +155,9 @@ Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
      - ``ring_clk``
 
 The chains are stitched in layout, so the hand-off netlist, not the RTL,
-describes them.
+describes them. Each scan port leaves a fifth of its chain clock's period to
+the chip, in ``func`` and in ``shift``, as the specification (section Ports
+and budgets) tabulates.
 
 Hand-off views
 --------------

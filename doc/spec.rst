@@ -480,6 +480,27 @@ at the block's registers.
      - ``ring_clk``
      - 1800
      - 4000 - 1800 - 120 = 2080
+   * - ``scan_in``, ``scan_out`` of chains 0 to 10, ``func``
+     - ``core_clk``
+     - 177.8
+     - 888.88 - 177.8 - 26.67 = 684
+   * - ``scan_in``, ``scan_out`` of chains 11 to 14, ``func``
+     - ``rx_clkN``
+     - 240.9
+     - 1204.58 - 240.9 - 36.15 = 928
+   * - ``scan_in``, ``scan_out`` of chain 15, ``func``
+     - ``ring_clk``
+     - 800
+     - 4000 - 800 - 120 = 3080
+   * - ``scan_in``, ``scan_out`` of every chain, ``shift``
+     - the chain's clock at 4000 ps
+     - 800
+     - 4000 - 800 - 120 = 3080
+
+A scan port meets the tester or the chip's scan routing through a register
+near the pin, so a fifth of its chain clock's period is left outside in each
+direction, in each mode. The other ports keep their ``func`` budgets in
+``shift``.
 
 ``seg_ready`` is the one unregistered input, because a registered ready
 would know a segment as taken one cycle late and halve the segment rate. It

@@ -52,11 +52,51 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
-# scan ports: 20% of the chain clock's period in each mode
+# scan ports: a fifth of the chain clock's period outside, as the SDC sets
+# it. The first entry that matches a port binds, so the ring chain (15) and
+# the lane chains (11 to 14) stand before the core chains. Brackets in a
+# name are matched as written.
+[[timing.port]]
+name = "scan_*[15]"
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "scan_*[11]"
+modes = ["func"]
+input_ns = [0.0, 0.240916]
+output_ns = [0.0, 0.240916]
+
+[[timing.port]]
+name = "scan_*[12]"
+modes = ["func"]
+input_ns = [0.0, 0.240916]
+output_ns = [0.0, 0.240916]
+
+[[timing.port]]
+name = "scan_*[13]"
+modes = ["func"]
+input_ns = [0.0, 0.240916]
+output_ns = [0.0, 0.240916]
+
+[[timing.port]]
+name = "scan_*[14]"
+modes = ["func"]
+input_ns = [0.0, 0.240916]
+output_ns = [0.0, 0.240916]
+
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.1778]
-output_ns = [0.0, 0.1778]
+modes = ["func"]
+input_ns = [0.0, 0.177776]
+output_ns = [0.0, 0.177776]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = "*"
