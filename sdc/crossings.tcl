@@ -16,7 +16,10 @@ foreach lane {0 1 2 3} {
     set read_gray [get_cells u_lane$lane.read_gray*]
     set read_gray_stage1 [get_cells u_lane$lane.u_read_pointer_sync.stage1*]
     set sideband [get_cells u_lane$lane.sideband*]
-    set overflow_toggle [get_cells u_lane$lane.overflow_toggle*]
+    # The toggle's name begins that of overflow_toggle_seen, a core register
+    # that the chain may stitch to the first stage's scan input. It is left
+    # out, so that this shift path keeps its hold check.
+    set overflow_toggle [get_cells u_lane$lane.overflow_toggle* -filter "full_name !~ *_seen*"]
     set overflow_stage1 [get_cells u_lane$lane.u_overflow_sync.stage1*]
 
     # Gray write pointer into the core-side synchronizer. The pointer
