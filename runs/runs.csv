@@ -10,3 +10,7 @@ signoff-1,signoff,32,+110.2,0,+10.7,0,0,41805,7002,runs/04_first_signoff.rst
 signoff-2,signoff gatesim power ir,32,,,,,,41805,7002,runs/04_first_signoff.rst
 checks-1,own checks,32,,,,,,41805,7002,runs/04_first_signoff.rst
 signoff-3,signoff pass,32,+110.2,0,+10.7,0,0,41805,7002,runs/06_signoff_pass.rst
+route-cons1,gds,32,+36.3,0,+7.1,,,42547,7045,runs/07_exceptions.rst
+cons-timing1,signoff timing,32,+43.2,0,+5.3,,,42547,7045,runs/07_exceptions.rst
+route-cons2,gds,32,+61.3,0,+10.2,1,0,42334,7029,runs/07_exceptions.rst
+cons-timing2,signoff timing,32,+68.4,0,+4.4,,,42334,7029,runs/07_exceptions.rst
