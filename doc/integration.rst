@@ -226,7 +226,10 @@ core reset drops lock, so segments stop until the next markers on all four
 lanes.
 
 ``test_mode`` bypasses the reset synchronizers for scan and must be 0 in
-functional use, together with ``scan_en``.
+functional use, together with ``scan_en``. With ``test_mode`` 1 the reset
+pins reach the registers directly. The block's ``shift`` constraints leave
+those paths untimed, because the scan flops load ``scan_in`` while
+``scan_en`` is 1, so a chip-level capture mode must bound them itself.
 
 Configuration ring
 ------------------
@@ -304,6 +307,11 @@ stand in two groups at the corners, in the order of their names as text
 the west end, ``scan_in[2]`` to ``scan_in[9]`` at the east end). The scan
 outputs stand in one group near the middle of the edge, in no index order,
 with ``scan_en`` among them. The pin-order file gives each position.
+
+The chains are stitched in layout, so the hand-off netlist, not the RTL,
+describes them. Each scan port leaves a fifth of its chain clock's period to
+the chip, in ``func`` and in ``shift``, as the specification (section Ports
+and budgets) tabulates.
 
 Power and routing over the block
 --------------------------------

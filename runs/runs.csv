@@ -15,3 +15,7 @@ hold-base,gds,32,+103.6,0,+11.3,0,0,41805,7002,runs/08_hold_repair.rst
 hold-1,gds,32,+45.7,0,+12.3,0,0,40210,6858,runs/08_hold_repair.rst
 slack-base,signoff slack,32,+110.2,0,+10.7,,,41805,7002,runs/08_hold_repair.rst
 slack-hold-1,signoff slack electrical clocks routing,32,+52.8,0,+11.4,,0,40210,6858,runs/08_hold_repair.rst
+route-cons1,gds,32,+36.3,0,+7.1,,,42547,7045,runs/07_exceptions.rst
+cons-timing1,signoff timing,32,+43.2,0,+5.3,,,42547,7045,runs/07_exceptions.rst
+route-cons2,gds,32,+61.3,0,+10.2,1,0,42334,7029,runs/07_exceptions.rst
+cons-timing2,signoff timing,32,+68.4,0,+4.4,,,42334,7029,runs/07_exceptions.rst
