@@ -7,13 +7,17 @@ its west edge and delivers segments to the packet buffer on its east edge.
 The behaviour at its ports is defined in the interface specification, and
 its sizes and budgets in the specification.
 
-Figures in these notes come from two places. Sign-off figures name their
-run (``signoff-1``, ``signoff-2``, ``signoff-3``, all on the layout frozen
-with the RTL). Figures of the hand-off views come from the build
-``handoff-1``, the layout rebuilt from commit 67cfaba and its views from
-``make handoff`` (run record "Hand-off views"). Two runs of the flow on the
-same netlist and outline placed cells and pins differently, so the two
-layouts differ in detail, and a figure holds only for the build it names.
+Figures of the layout and of the hand-off views come from the build
+``rc-1``, the layout of commit 64ae912 (final DEF sha256 prefix
+a3eaf2253f691440) and its views from ``make handoff`` (run record "Hand-off
+views of rc-1"). It holds 40,258 standard cells. Sign-off figures name their
+run. On ``rc-1`` the run ``merge1`` made the slack, constrained, exceptions
+and crossings checks, all of which passed. The power and IR-drop figures
+still come from ``signoff-2``, on the layout frozen with the RTL.
+
+The floorplan fixes the pin order, so the order holds for every build of
+this netlist. Pin positions, cell placement and timing belong to the build
+that names them.
 
 Pins and edges
 --------------
@@ -48,81 +52,84 @@ lane number in each lane's markers and does not reorder lanes.
 Pin order
 ~~~~~~~~~
 
+The floorplan places every interface as one ordered group, with its buses in
+ascending index order. The order along each edge is therefore fixed by the
+floorplan. The pin placer still chooses where each group stands on its edge
+(on the west edge, within its lane's band), so the exact positions follow
+from the placer within that order. The chip must take them from the LEF or
+the pin-order file of the build it integrates, not from this table.
+
 ``make handoff`` writes the pin order from the routed DEF with
 ``scripts/pin_order.py`` into ``chitwan_ipk_pins.csv``: one row per port
 with its edge, its order along that edge, layer, centre and width. Order
 counts from 1 at the south end of the west and east edges and at the west
 end of the north and south edges. Every signal pin is 0.024 um wide, on M4
-on the west and east edges and on M5 on the north and south edges, and pins
-stand at least 0.096 um (two tracks) apart.
+on the west and east edges and on M5 on the north and south edges. Within a
+group the pins stand 0.096 um (two tracks) apart.
 
-The table below sums it up by interface. It was made by the same script's
-``--summary`` output from build ``handoff-1``.
+The table below sums it up by interface, from the same script's
+``--summary`` output for build ``rc-1``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 40 10 12 22
 
    * - Interface
+     - Pins, from the south or west end
      - Edge, layer
      - Order
-     - Span (um)
-   * - lane 0: ``rx_data0``, ``rx_ctl0``, ``rx_clk0``, ``rx_rst_n0``
-     - west, M4
-     - 214 to 284
-     - y 85.644 to 103.212
-   * - lane 1
-     - west, M4
-     - 143 to 213
-     - y 63.372 to 77.292
-   * - lane 2
-     - west, M4
-     - 72 to 142
-     - y 36.972 to 55.596
+     - Span (um), ``rc-1``
    * - lane 3
+     - ``rx_clk3``, ``rx_rst_n3``, ``rx_ctl3[0]`` to ``[4]``,
+       ``rx_data3[0]`` to ``[63]``
      - west, M4
      - 1 to 71
-     - y 9.804 to 28.620
-   * - segments: ``seg_data``, ``seg_desc``, ``seg_ready``, ``seg_valid``
+     - y 12.972 to 19.692
+   * - lane 2
+     - the same for lane 2
+     - west, M4
+     - 72 to 142
+     - y 40.908 to 47.628
+   * - lane 1
+     - the same for lane 1
+     - west, M4
+     - 143 to 213
+     - y 68.652 to 75.372
+   * - lane 0
+     - the same for lane 0
+     - west, M4
+     - 214 to 284
+     - y 92.940 to 99.660
+   * - segments
+     - ``seg_ready``, ``seg_valid``, ``seg_desc[0]`` to ``[23]``,
+       ``seg_data[0]`` to ``[255]``
      - east, M4
      - 1 to 282
-     - y 15.276 to 48.204
-   * - ring: ``ring_*`` (``ring_clk`` 7th)
+     - y 19.020 to 45.996
+   * - clocks, resets and ring
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
      - north, M5
-     - 2 to 21
-     - x 56.652 to 62.892
-   * - ``core_rst_n``, ``core_clk``
-     - north, M5
-     - 1, 22
-     - x 41.196, 81.996
-   * - ``scan_in``
+     - 1 to 22
+     - x 59.532 to 61.548
+   * - scan
+     - ``scan_en``, ``test_mode``, then ``scan_in[n]``, ``scan_out[n]``
+       for n = 0 to 15
      - south, M5
-     - 1 to 8, 27 to 34
-     - x 2.220 to 2.892, 168.492 to 169.164
-   * - ``scan_out``, ``scan_en``
-     - south, M5
-     - 10 to 26
-     - x 69.324 to 74.988
-   * - ``test_mode``
-     - south, M5
-     - 9
-     - x 41.484
+     - 1 to 34
+     - x 70.476 to 73.644
 
-The order follows the lanes and the data flow. Each lane keeps its 71 pins
-together in its own band, in lane order from north to south, and its data
-bits run roughly from bit 0 at the south end of the band to bit 63 at the
-north end, as the elastic-buffer macro's write pins do. They are not in
-strict bit order, though (bit 0, 3, 4, 5, 6, 1, 2, 7 from the south on lane
-0, and no bit is more than 11 places from its rank). The segment pins sit
-together on the lower part of the east edge, in no bit order at all. The
-ring pins sit in one group on the north edge above the ring node, the
-inputs west of the outputs except ``ring_out_valid``, which stands among
-them.
-
-The pins were placed by the pin placer, which orders them by the wiring
-inside the block. Two runs on the same netlist and outline placed them
-differently (the main build just before ``handoff-1`` put ``core_rst_n`` at
-x = 41.004 um), so the chip must take the positions of the build it
-integrates, from its LEF or its pin-order file, and not from this table.
+The order follows the lanes and the data flow. The lanes come in on the west
+edge in lane order, lane 0 at the north, and each lane's 71 pins stand
+together in its own band, level with that lane's elastic-buffer macro. Within
+a lane the clock and reset come first from the south, then the control and
+data bits in index order, so that bit 0 is southmost and bit 63 northmost,
+the direction in which the macro's write-data pins ascend. The segments
+leave on the east edge, beside the segment queue in the lower half of the
+block, with the handshake first and then the descriptor and data bits in
+index order. On the north edge ``core_clk`` and ``core_rst_n`` lead the ring
+group, which stands above the ring node with its inputs west of its outputs.
 
 Clocks
 ------
@@ -138,25 +145,25 @@ Clocks
    * - ``core_clk``
      - the switch clock tree
      - 1.125 GHz
-     - 168 to 210
-     - 106 to 131
+     - 170 to 208
+     - 106 to 130
    * - ``rx_clk0`` .. ``rx_clk3``
      - recovered clock of lane N of the lane group's SERDES
      - 830.08 MHz +-100 ppm
-     - 60 to 77
-     - 39 to 49
+     - 60 to 74
+     - 39 to 48
    * - ``ring_clk``
      - the chip's ring clock
      - 250 MHz
-     - 44 to 51
-     - 28 to 32
+     - 43 to 47
+     - 28 to 30
 
-The insertion delays are the timing models' clock-tree arcs from the pin to
-the earliest and latest register or macro clock pin, with an ideal edge at
-the pin (build ``handoff-1``). The chip's own tree should balance against
-them. The models also give each clock's shortest period, which at SS is
-846.8 ps for ``core_clk`` (888.88 ps needed), 730 to 760 ps for the lane
-clocks and 911 ps for ``ring_clk``.
+The insertion delays are the timing models' clock-tree arcs for a rising
+edge, from the pin to the earliest and latest register or macro clock pin,
+with an ideal edge at the pin (build ``rc-1``). The chip's own tree should
+balance against them. The models also give each clock's shortest period,
+which at SS is 789.0 ps for ``core_clk`` (888.88 ps needed), 718 to 735 ps
+for the lane clocks and 911 ps for ``ring_clk``.
 
 The six clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block. Each ``rx_clkN`` must come from the
@@ -183,8 +190,9 @@ ports are timed against it. In scan shift all six clocks run at 250 MHz.
      - 1800
    * - ``scan_in[n]`` in, ``scan_out[n]`` out
      - the chain's clock
-     - a fifth of its period (177.8 for ``core_clk`` in ``func``, 800 in
-       ``shift``)
+     - a fifth of its period: in ``func`` 177.8 on the ``core_clk``
+       chains, 240.9 on the lane chains and 800 on the ring chain, and 800
+       on every chain in ``shift``
 
 Resets
 ------
@@ -254,21 +262,21 @@ ring ports have a budget of 1.8 ns from ``ring_clk`` at each end, which the
 wiring between neighbouring nodes must meet. Inside the block they take
 little of the 4 ns period:
 
-.. list-table:: Ring port arcs of the timing models, build ``handoff-1`` (ps)
+.. list-table:: Ring port arcs of the timing models, build ``rc-1`` (ps)
    :header-rows: 1
 
    * - Arc
      - SS
      - FF
    * - ``ring_in_*`` setup
-     - 52 to 80
-     - 15 to 33
+     - 63 to 76
+     - 21 to 32
    * - ``ring_in_*`` hold
-     - -37 to -9
-     - -11 to 5
-   * - ``ring_out_*`` clock to output, early to late
-     - 153 to 174
-     - 80 to 88
+     - -34 to -19
+     - -10 to 0
+   * - ``ring_out_*`` clock to output, early to late, 2 fF outside the pin
+     - 150 to 181
+     - 79 to 91
 
 Scan
 ----
@@ -278,10 +286,16 @@ There are sixteen chains. Chain n runs from ``scan_in[n]`` to
 latches are needed. Every stage is an ASAP7 scan flop that passes its
 inverted output on, so the data inverts at each stage, and test patterns
 must allow for that. The chains are stitched in layout, so the hand-off
-netlist, not the RTL, describes them, and the flow lists them in
-``build/pnr/scan_chains.txt``.
+netlist, not the RTL, describes them, and the flow lists each chain's flops
+from ``scan_in`` onwards in ``build/pnr/scan_chains.txt``.
 
-.. list-table:: Chains of build ``handoff-1``
+Along a chain the flops behind one clock gate follow each other. Few shift
+paths therefore run between two gated branches of a clock tree, where skew
+and derates would call for hold buffers. In ``rc-1`` the sixteen chains
+step from one clock branch to another 189 times. Which flops a chain holds
+depends on placement, so the chain list belongs to its build.
+
+.. list-table:: Chains of build ``rc-1``
    :header-rows: 1
 
    * - Chains
@@ -301,17 +315,15 @@ netlist, not the RTL, describes them, and the flow lists them in
      - 107
 
 That is 11,165 scan flops. The twelve reset synchronizer flops have an
-asynchronous clear and are on no chain. On the south edge the scan inputs
-stand in two groups at the corners, in the order of their names as text
-(``scan_in[0]``, ``scan_in[10]`` to ``scan_in[15]`` and ``scan_in[1]`` at
-the west end, ``scan_in[2]`` to ``scan_in[9]`` at the east end). The scan
-outputs stand in one group near the middle of the edge, in no index order,
-with ``scan_en`` among them. The pin-order file gives each position.
+asynchronous clear and are on no chain.
 
-The chains are stitched in layout, so the hand-off netlist, not the RTL,
-describes them. Each scan port leaves a fifth of its chain clock's period to
-the chip, in ``func`` and in ``shift``, as the specification (section Ports
-and budgets) tabulates.
+The 34 scan pins stand in one group on the south edge, in the order
+``scan_en``, ``test_mode``, ``scan_in[0]``, ``scan_out[0]``,
+``scan_in[1]``, ``scan_out[1]`` and so on to ``scan_out[15]``, so the two
+ends of each chain are neighbours and the chains follow in index order. Each
+scan port leaves a fifth of its chain clock's period to the chip, in
+``func`` and in ``shift``, as the specification (section Ports and budgets)
+tabulates.
 
 Power and routing over the block
 --------------------------------
@@ -320,7 +332,7 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
 (vertical), and the chip connects to it at the M9 pins. Each pin is a
 1.6 um strap from y = 2.151 to 112.059 um at a pitch of 10.88 um.
 
-.. list-table:: M9 supply pins, build ``handoff-1``
+.. list-table:: M9 supply pins, build ``rc-1``
    :header-rows: 1
 
    * - Net
@@ -336,8 +348,9 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
 The specification limits the block's static IR drop to 3% per rail from
 those pins. The block uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44% and
 40% of the limit) at 31.8 mW, of which 16.6 mW is the macros at the
-estimated 1.8 mW each (run ``signoff-2``). The drop of the chip's own grid up
-to the pins adds to that and must be budgeted at the chip level.
+estimated 1.8 mW each (run ``signoff-2``, on the layout frozen with the
+RTL). The drop was not measured again on ``rc-1``. The drop of the chip's
+own grid up to the pins adds to that and must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block
 from north to south on M7 in three vertical bands, which hold no block shape
@@ -345,7 +358,7 @@ on M7 over the full height of the die. Each band is a ninth of the core
 width rounded to whole M7 tracks (290 tracks, 18.56 um). The bands start a
 ninth of the core width in from each side and have two ninths between them.
 
-.. list-table:: M7 bands, die coordinates, build ``handoff-1``
+.. list-table:: M7 bands, die coordinates, build ``rc-1``
    :header-rows: 1
 
    * - Band
@@ -373,8 +386,11 @@ The block was signed off with every input, clocks included, driven by a
 and with 2 fF on every output. The chip must drive the inputs at least as
 hard and load the outputs no more, or time the difference itself. The
 timing models take the chip's own slews and loads, from 0 to 320 ps at the
-inputs and up to 46 fF at the outputs, and give 46 fF as each output's
-limit.
+inputs and up to each output's limit at the outputs. The limit is 46 fF, or
+92 fF on ``seg_valid``, every ``scan_out``, 18 of the ``seg_desc`` bits and
+``seg_data[61]``. It counts the pin's own capacitance, which the models give
+as 0.2 to 19.0 fF (the port net's wire and loads inside the block), and the
+chip's timing tool adds that to the chip's load.
 
 The neighbours must also meet the budgets outside the block, given above
 for each interface, against the mean clock arrival at the block's registers.
@@ -418,7 +434,7 @@ The model writer leaves out every exception with ``-through`` or ``-to``.
 In this block those are the crossing bounds, which lie wholly inside and do
 not touch the port arcs, and the bounds on the six reset pins. We compared
 the SS model with the block's own timing of the same ports (run record
-"Hand-off views"). By port class the models give:
+"Hand-off views of rc-1"). By port class the models of ``rc-1`` give:
 
 .. list-table::
    :header-rows: 1
@@ -432,22 +448,24 @@ the SS model with the block's own timing of the same ports (run record
        with its 5% on-chip variation included
      - may rely on them. It must not derate these checks again.
    * - segment, ring and scan outputs
-     - clock to output, early and late, without on-chip variation: at SS
-       13 to 28 ps below the block's own late figure and 3 to 18 ps above
-       its early one
-     - must apply its own cell-delay derates to the block. With the
-       block's 5% applied so, the late arc still falls up to 10.9 ps short
-       (``scan_out[0]`` at SS), so we leave that much slack on paths from
-       the block's outputs.
+     - clock to output, early and late, without on-chip variation. Read
+       with the pin's own capacitance added to the load, as a timing tool
+       reads them, the four outputs compared equal the block's own figures
+       without variation to within 0.3 ps at SS.
+     - must apply its own cell-delay derates to the block. With 5% late
+       and early they come within 0.3 ps of the block's own timing, the
+       late arc at most 0.1 ps short (``seg_valid`` falling).
    * - ``core_rst_n``, ``rx_rst_nN``, ``ring_rst_n``
      - setup and hold against every clock the reset reaches, with the
        receiving flops' clock latency, as if they were synchronous inputs.
        The release into a reset's own domain is a rising-edge arc only.
-       The holds reach 179 ps at SS and 114 ps at FF into ``core_clk``.
+       The holds reach 176 ps at SS and 111 ps at FF, both from
+       ``core_rst_n`` into ``core_clk``.
      - must add ``set_false_path -hold`` to each reset pin and bound its own
        reset wiring with ``set_max_delay -ignore_clock_latency``, as the
-       block does. The block takes at most 131 ps from a reset pin to its
-       first flop at SS, within its own bound of one receiving period.
+       block does. The block bounds each reset pin only to its synchronizer
+       stages, each to one period of its clock but at most 1204.58 ps, and
+       takes at most 86 ps to any of them at SS (``rx_rst_n3``).
    * - ``scan_en``, ``test_mode``
      - no arc, since ``func`` holds both at 0
      - must hold both at 0 by case analysis in ``func``, and time ``shift``
@@ -461,8 +479,14 @@ the SS model with the block's own timing of the same ports (run record
 The scan chains' own arcs (``scan_in`` setup and hold, ``scan_out`` clock
 to output) are in the functional models and hold in ``shift`` too, since the
 same flops and trees serve both modes. The ``core_clk`` chains need up to
-141 ps of hold at ``scan_in`` at SS, because their first flops sit deep in
-the ``core_clk`` tree.
+115 ps of hold at ``scan_in`` at SS (88 ps at FF), because their first flops
+sit deep in the ``core_clk`` tree.
+
+A script or hand calculation that reads an output's table at the chip's load
+alone must add the pin's own capacitance first. The load axis starts at
+that capacitance, and a reading below it comes out early, by as much as
+74 ps at SS with 2 fF on ``seg_desc[16]``, whose own capacitance is
+17.3 fF.
 
 Estimated macro views
 ---------------------
@@ -471,7 +495,7 @@ The nine SRAM macros have no layout from a memory compiler. Their LEF and
 Liberty views are generated by the project from the kit's example memory
 views and are estimates, as the document on the SRAM macros explains.
 
-.. list-table:: Macros, build ``handoff-1``
+.. list-table:: Macros, build ``rc-1``
    :header-rows: 1
 
    * - Instances

@@ -19,3 +19,4 @@ route-cons1,gds,32,+36.3,0,+7.1,,,42547,7045,runs/07_exceptions.rst
 cons-timing1,signoff timing,32,+43.2,0,+5.3,,,42547,7045,runs/07_exceptions.rst
 route-cons2,gds,32,+61.3,0,+10.2,1,0,42334,7029,runs/07_exceptions.rst
 cons-timing2,signoff timing,32,+68.4,0,+4.4,,,42334,7029,runs/07_exceptions.rst
+rc-1,hand-off views,32,,,,,0,40258,6886,runs/11_handoff_rc1.rst
