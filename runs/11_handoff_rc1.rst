@@ -228,6 +228,11 @@ is therefore dropped. Over all 306 outputs at SS, a reading at 2 fF without
 the pin's capacitance is 1.2 to 73.7 ps early, the most on ``seg_desc[16]``
 (17.3 fF).
 
+``scripts/liberty_arcs.py`` now adds each pin's own capacitance to the load
+given, as a timing tool does. Rerun on the same SS model with ``--load 2``,
+it reads 429.10 / 405.85 ps for ``seg_valid`` and 173.43 / 165.73 ps for
+``ring_out_valid`` (late / early, rising), the figures of the table above.
+
 The model's reset arcs cannot be compared with the block, which bounds each
 reset pin to its synchronizer stages with ``set_max_delay`` and cuts its
 hold. The same target run for the six reset pins alone

@@ -111,7 +111,9 @@ def read_library(path):
                     "values": numbers(table_body, "values"),
                 }
             arcs.append(arc)
-        pins.append({"name": pin_name, "direction": attribute(pin_body, "direction"), "arcs": arcs})
+        capacitance = attribute(pin_body, "capacitance")
+        pins.append({"name": pin_name, "direction": attribute(pin_body, "direction"),
+                     "capacitance": float(capacitance) if capacitance else 0.0, "arcs": arcs})
     return name, pins
 
 
@@ -145,7 +147,7 @@ def main():
     parser.add_argument("--pins", nargs="+", default=["*"], help="pin names or patterns")
     parser.add_argument("--clock-slew", type=float, default=0.0, help="clock pin transition")
     parser.add_argument("--data-slew", type=float, default=0.0, help="data pin transition")
-    parser.add_argument("--load", type=float, default=0.0, help="output load")
+    parser.add_argument("--load", type=float, default=0.0, help="output load outside the pin")
     parser.add_argument("--out", help="CSV file; default standard output")
     args = parser.parse_args()
 
@@ -176,9 +178,13 @@ def main():
             writer.writerow([pin["name"], pin["direction"], "", "none", "", "", ""])
         for arc in pin["arcs"]:
             side = "early" if arc["early"] else "late"
+            # A timing tool adds the pin's own capacitance to the load
+            # outside, and the output tables start at that total.
+            pin_inputs = dict(inputs)
+            pin_inputs["total_output_net_capacitance"] = args.load + pin["capacitance"]
             for table_kind, table in arc["tables"].items():
                 try:
-                    value = lookup(table, inputs)
+                    value = lookup(table, pin_inputs)
                 except (KeyError, IndexError, TypeError) as error:
                     print(f"liberty_arcs: ERROR cannot read {table_kind} of {pin['name']}: {error}", file=sys.stderr)
                     return 1
