@@ -184,8 +184,10 @@ setup slack (+46.5 and +44.0 ps). In ``hold-base`` the repair on global
 routes resized 753 cells in its closing pass, which took setup to +98.7 ps,
 and in ``hold-1`` that pass changed nothing. A scratch build of ``hold-1``
 with the routing stage's setup margin at 60 ps reached +95.0 ps after
-routing, with 89 hold buffers there and 15 um2 more cells. That change is
-not committed and was not signed off.
+routing, with 89 hold buffers there and 15 um2 more cells. Commit 509d189
+then set that margin in the flow, on top of the fixed pin order. The
+sign-off's slack check on that layout (run ``slack-m60``) read +89.4 ps
+setup and +12.0 ps hold at FF.
 
 Checks and what was not run
 ---------------------------
