@@ -6,7 +6,9 @@ module chitwan_ipk_tb;
   import ipk_tb_pkg::*;
 
   localparam real CORE_PERIOD = 0.88888;
-  localparam real RX_PERIOD = 1.20458;
+  // Lane clocks are set in ppm from the nominal 830.08 MHz, so that
+  // +100 ppm gives the 1.20458 ns period that timing uses.
+  localparam real RX_PERIOD = 1.20470;
   localparam real RING_PERIOD = 4.0;
   localparam real CORE_HALF = CORE_PERIOD / 2.0;
 
@@ -73,6 +75,8 @@ module chitwan_ipk_tb;
   int           core_low_edges = 0;
   bit           core_was_running = 1'b0;
   longint       taken_at_reset = 0;
+  real          core_rise_ns = 0.0;
+  logic [3:0]   late_reset = 4'b0000;
 
   // lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -92,6 +96,20 @@ module chitwan_ipk_tb;
         rx_clk[lane] = 1'b0;
         edge_ns = edge_ns + rx_half[lane];
         #(edge_ns - $realtime);
+      end
+    end
+
+    // A requested reset is asserted just after a rising edge that comes
+    // shortly before a core edge.
+    always @(posedge rx_clk[lane]) begin
+      real to_core_edge;
+      if (late_reset[lane]) begin
+        #(0.1);
+        to_core_edge = core_rise_ns + CORE_PERIOD - $realtime;
+        if (to_core_edge >= 0.05 && to_core_edge <= 0.25) begin
+          rx_rst_n[lane] = 1'b0;
+          late_reset[lane] = 1'b0;
+        end
       end
     end
 
@@ -155,6 +173,7 @@ module chitwan_ipk_tb;
     edge_ns = $realtime;
     forever begin
       core_clk = 1'b1;
+      core_rise_ns = $realtime;
       edge_ns = edge_ns + CORE_HALF;
       #(edge_ns - $realtime);
       core_clk = 1'b0;
@@ -314,6 +333,14 @@ module chitwan_ipk_tb;
     end
   endtask
 
+  // Each lane's reset is asserted where its write pointer clears a core
+  // cycle after the read pointer, so that a fill that is not held at zero
+  // in reset shows the old write pointer for that cycle.
+  task automatic reset_lanes_late();
+    late_reset = 4'b1111;
+    wait (late_reset == 4'b0000);
+  endtask
+
   function automatic void split_all(int percent);
     for (int c = 0; c < CHANNELS; c++) begin
       sender.stream[c].set_split(percent);
@@ -365,16 +392,18 @@ module chitwan_ipk_tb;
   // Random calendar over a list of channels. Level 1 names a random set
   // of groups in random order, and every level-2 entry of those groups is
   // drawn afresh, so that each index and pointer bit changes the channel
-  // order. Every channel of the list gets an entry, and the rest are drawn
-  // from the list or left invalid. Negative list entries are ignored. The
-  // number of groups is kept small because each one costs a level-2 table
-  // of ring writes.
+  // order. One entry of each named group is left invalid, every channel of
+  // the list gets an entry, and the rest are drawn from the list or left
+  // invalid. Negative list entries are ignored. The number of groups is
+  // kept small because each one costs a level-2 table of ring writes.
   function automatic ipk_calendar random_calendar(int channels [$], int invalid_pct, int group_count = 3);
     ipk_calendar bank = new();
     int entries [$];
     int pool [$];
     int groups [$];
     bit used [GROUPS];
+    bit has_invalid [GROUPS];
+    int placed = 0;
     foreach (channels[k]) begin
       if (channels[k] >= 0) begin
         pool.push_back(channels[k]);
@@ -383,6 +412,7 @@ module chitwan_ipk_tb;
     for (int g = 0; g < GROUPS; g++) begin
       groups.push_back(g);
       used[g] = 1'b0;
+      has_invalid[g] = 1'b0;
     end
     shuffle(groups);
     for (int i = 0; i < L1_ENTRIES; i++) begin
@@ -400,8 +430,11 @@ module chitwan_ipk_tb;
     foreach (entries[k]) begin
       int group = entries[k] / CAL_L2_DEPTH;
       int entry = entries[k] % CAL_L2_DEPTH;
-      if (k < pool.size()) begin
-        bank.set_entry(group, entry, pool[k]);
+      if (!has_invalid[group]) begin
+        has_invalid[group] = 1'b1;
+      end else if (placed < pool.size()) begin
+        bank.set_entry(group, entry, pool[placed]);
+        placed++;
       end else if (!random.chance(invalid_pct)) begin
         bank.set_entry(group, entry, pool[random.range(0, pool.size() - 1)]);
       end
@@ -427,16 +460,62 @@ module chitwan_ipk_tb;
     end
   endtask
 
+  // A channel that no valid entry of the group holds
+  function automatic int spare_channel(ipk_calendar bank, int group);
+    bit held [CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      held[c] = 1'b0;
+    end
+    for (int e = 0; e < CAL_L2_DEPTH; e++) begin
+      if (bank.l2_valid[group][e]) begin
+        held[bank.l2_chan[group][e]] = 1'b1;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!held[c]) begin
+        return c;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Table writes go in random order, with the invalid level-2 entries of
+  // every group last and carrying a channel that the group does not hold.
+  // A row that wrongly takes the writes of other rows then ends up invalid
+  // or with a foreign channel, where a fixed order would let the last
+  // write hide it.
   task automatic load_shadow(input ipk_calendar bank);
+    int addresses [$];
+    int invalid [$];
     for (int i = 0; i < L1_ENTRIES; i++) begin
-      u_ring.write(i, 8'(bank.l1[i]));
+      addresses.push_back(i);
     end
     for (int g = 0; g < GROUPS; g++) begin
       if (bank.group_used(g)) begin
         for (int e = 0; e < CAL_L2_DEPTH; e++) begin
-          u_ring.write(12'h100 + 32 * g + e, {1'b0, bank.l2_valid[g][e], 6'(bank.l2_chan[g][e])});
+          if (bank.l2_valid[g][e]) begin
+            addresses.push_back(12'h100 + 32 * g + e);
+          end else begin
+            invalid.push_back(12'h100 + 32 * g + e);
+          end
         end
       end
+    end
+    shuffle(addresses);
+    shuffle(invalid);
+    foreach (addresses[k]) begin
+      int address = addresses[k];
+      if (address < L1_ENTRIES) begin
+        u_ring.write(address, 8'(bank.l1[address]));
+      end else begin
+        int group = (address - 12'h100) / 32;
+        int entry = address % 32;
+        u_ring.write(address, {2'b01, 6'(bank.l2_chan[group][entry])});
+      end
+    end
+    foreach (invalid[k]) begin
+      int group = (invalid[k] - 12'h100) / 32;
+      u_ring.write(invalid[k], {2'b00, 6'(spare_channel(bank, group))});
     end
   endtask
 
@@ -725,7 +804,6 @@ module chitwan_ipk_tb;
     int lanes [$] = '{0, 1, 2, 3};
     int skew [4];
     longint marker;
-    real start_ns;
     real rate;
 
     shuffle(lanes);
@@ -747,8 +825,7 @@ module chitwan_ipk_tb;
     scoreboard.latency_on = 1'b1;
     scoreboard.latency_limit_ns = latency_limit();
     core_cycles(2000);
-    start_ns = $realtime;
-    scoreboard.open_window(start_ns);
+    scoreboard.open_window();
     core_cycles(38000);
     rate = scoreboard.close_window($realtime);
     $display("FIGURE throughput_gbps %0.2f", rate);
@@ -1098,8 +1175,9 @@ module chitwan_ipk_tb;
     for (int s = 0; s < 16; s++) begin
       order.push_back(random.range(0, 63));
     end
-    first = random_calendar(order, 10);
-    second = random_calendar(order, 10);
+    // both banks with all eight groups, one invalid entry in each
+    first = random_calendar(order, 0, GROUPS);
+    second = random_calendar(order, 0, GROUPS);
     bring_up(first, marker);
 
     // ring reset after a swap command
@@ -1249,9 +1327,10 @@ module chitwan_ipk_tb;
     longint marker;
     longint swap_marker;
     logic [7:0] value;
-    int removed;
+    int removed [4];
     int rejected;
     entry_t script [$];
+    ipk_stream scratch;
     longint total;
     longint low;
     longint high;
@@ -1264,10 +1343,12 @@ module chitwan_ipk_tb;
     end
     shuffle(channels);
     first = sequence_calendar(4, channels);
-    removed = channels[random.range(0, 63)];
+    foreach (removed[k]) begin
+      removed[k] = 16 * k + random.range(0, 15);
+    end
     shuffle(channels);
     foreach (channels[k]) begin
-      order.push_back((channels[k] == removed) ? -1 : channels[k]);
+      order.push_back((channels[k] inside {removed[0], removed[1], removed[2], removed[3]}) ? -1 : channels[k]);
     end
     second = sequence_calendar(4, order);
     bring_up(first, marker);
@@ -1285,29 +1366,33 @@ module chitwan_ipk_tb;
     sender.plan_calendar(swap_marker, second.copy(), 1'b1);
     sender.plan_flag(swap_marker, 4'b0001);
 
-    // Packet end and the next packet's first word in the removed channel's
-    // last slot. The flush after the round keeps the new word.
+    // Packet end in the last slot of each removed channel, in every other
+    // one followed by the next packet's first word. The flush after the
+    // round keeps that word.
     first.period(period);
-    foreach (period[s]) begin
-      if (period[s] == removed) begin
-        slots.push_back(s + 1);
+    foreach (removed[k]) begin
+      scratch = new(removed[k]);
+      slots.delete();
+      foreach (period[s]) begin
+        if (period[s] == removed[k]) begin
+          slots.push_back(s + 1);
+        end
       end
-    end
-    sender.plan_mode(sender.generated, removed, MODE_DRAIN);
-    begin
-      ipk_stream scratch = new(removed);
-      scratch.add_packet(random, 69, 1'b1);
+      sender.plan_mode(sender.generated, removed[k], MODE_DRAIN);
+      scratch.add_packet(random, 69 + k, 1'b1);
       script = scratch.queue;
-      scratch.queue.delete();
-      scratch.add_packet(random, 64, 1'b1);
-      script.push_back(scratch.queue[0]);
+      if (k % 2 == 0) begin
+        scratch.queue.delete();
+        scratch.add_packet(random, 64, 1'b1);
+        script.push_back(scratch.queue[0]);
+      end
       push_entry(script, ENTRY_BREAK);
+      sender.plan_script(swap_marker - MARKER_PERIOD + slots[slots.size() - 4] + 1, removed[k], script);
     end
-    sender.plan_script(swap_marker - MARKER_PERIOD + slots[slots.size() - 4] + 1, removed, script);
 
     // writes to the locked shadow bank
     counter(COUNT_REJECTED, rejected);
-    u_ring.write(12'h100 + 32 * 0 + 0, {2'b01, 6'(removed)}, 1);
+    u_ring.write(12'h100 + 32 * 0 + 0, {2'b01, 6'(removed[0])}, 1);
     status(value);
     if (!value[STATUS_REJECTED] || !value[STATUS_PENDING]) begin
       bench_fail($sformatf("status 0x%02h after a rejected write, expected pending and rejected", value));
@@ -1320,13 +1405,14 @@ module chitwan_ipk_tb;
       bench_fail($sformatf("status 0x%02h after clearing the flag, expected pending only", value));
     end
     finish_swap(swap_marker);
-    bench_note($sformatf("calendar swap at marker slot %0d removes channel %0d", swap_marker, removed));
+    bench_note($sformatf("calendar swap at marker slot %0d removes channels %0d, %0d, %0d and %0d",
+      swap_marker, removed[0], removed[1], removed[2], removed[3]));
 
     // flush after one round, flagged marker without a swap
     sender.plan_flag(swap_marker + 2 * MARKER_PERIOD, 4'b1111);
     wait_slot(swap_marker + 2 * MARKER_PERIOD + 200);
-    if (scoreboard.accepted_sweep != 1 || scoreboard.accepted_kept != 1) begin
-      bench_fail($sformatf("%0d flushes of channels that left the calendar, %0d flushes that kept bytes, expected 1 and 1",
+    if (scoreboard.accepted_sweep != 4 || scoreboard.accepted_kept != 2) begin
+      bench_fail($sformatf("%0d flushes of channels that left the calendar, %0d flushes that kept bytes, expected 4 and 2",
         scoreboard.accepted_sweep, scoreboard.accepted_kept));
     end
 
@@ -1580,7 +1666,7 @@ module chitwan_ipk_tb;
       sender.plan_mode(sender.generated + 4, names[k], MODE_AUTO);
     end
     core_cycles(1500);
-    scoreboard.open_window($realtime);
+    scoreboard.open_window();
     core_cycles(14000);
     rate = scoreboard.close_window($realtime);
     $display("FIGURE throughput65_gbps %0.2f", rate);
@@ -1603,6 +1689,7 @@ module chitwan_ipk_tb;
     int relocks_before;
     int overflows;
     int losses;
+    int offsets [4] = '{0, 2, 4, 8};
 
     shuffle(lanes);
     skew[lanes[0]] = 0;
@@ -1647,16 +1734,26 @@ module chitwan_ipk_tb;
     check_high_water_restart(48);
     check_counter(COUNT_OVERFLOW, overflows, overflows, "overflow cycles");
 
-    // Each lane in turn leads the others by two words, so that it fills
-    // first. It must then overflow at exactly 64 words.
+    // Each lane in turn runs eight words ahead of the others, so that it
+    // fills first and must overflow at exactly 64 words while the others are
+    // still short of 63. With the queue full, the block locks, takes the
+    // marker slot and reads no further, so the leading lane's read pointer
+    // stops right behind the marker. Each of these locks follows a lane
+    // reset released a set number of words before the marker, which moves
+    // the stop by 0, 2, 4 and 8 positions. A read pointer that reaches the
+    // write side with one of its low three Gray bits wrong then shows as a
+    // mark other than 64 at one of them at least. Outside the overflows no
+    // lane holds more than the lead and the words in the synchronizers, so
+    // the mark is held to 16, except in the first check, which still covers
+    // the 48-word skew from before.
     losses = 1;
     for (int lane = 0; lane < 4; lane++) begin
-      rx_rst_n = 4'b0000;
       relocks_before = scoreboard.relocks;
-      scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("all lanes reset, lane %0d leads", lane));
+      scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("all lanes reset, lane %0d ahead", lane));
       losses++;
+      reset_lanes_late();
       for (int other = 0; other < 4; other++) begin
-        sender.delay[other] = (other == lane) ? 0 : 2;
+        sender.delay[other] = (other == lane) ? 0 : 8;
       end
       #(80.0);
       rx_rst_n = 4'b1111;
@@ -1664,18 +1761,32 @@ module chitwan_ipk_tb;
       wait_relock(relocks_before, 4000.0);
       check_lock_words();
       core_cycles(300);
-      check_high_water(58);
+      check_high_water((lane == 0) ? 58 : 16);
 
+      // overflows with the read pointer stopped behind a marker
       relocks_before = scoreboard.relocks;
-      ready_low_left = 300;
-      scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("seg_ready low for 300 cycles, lane %0d leads", lane));
+      ready_low_left = 1000000;
+      scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("seg_ready low, lane %0d ahead", lane));
       losses++;
-      core_cycles(300);
+      // the queue is full well before the leading lane
+      core_cycles(40);
+      foreach (offsets[k]) begin
+        longint lane_marker = sender.next_marker(sender.last_sent[lane] + 250);
+        rx_rst_n = 4'b0000;
+        wait_lane_slot(lane, lane_marker - 120 - offsets[k]);
+        #(0.3);
+        rx_rst_n = 4'b1111;
+        losses++;
+        wait_lane_slot(lane, lane_marker + 200);
+        check_high_water(64, 64);
+      end
+      ready_low_left = 0;
       wait_relock(relocks_before, 4000.0);
-      check_high_water(64, 64);
+      core_cycles(300);
+      check_high_water(16);
     end
     check_counter(COUNT_LOCK_LOSS, losses, losses, "lock losses");
-    check_counter(COUNT_OVERFLOW, overflows + 4, 65535, "overflow cycles");
+    check_counter(COUNT_OVERFLOW, overflows + 16, 65535, "overflow cycles");
     drain_and_finish();
   endtask
 

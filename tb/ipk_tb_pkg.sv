@@ -256,6 +256,7 @@ package ipk_tb_pkg;
     int          chan_q [$];
     bit          swap_q [$];
     real         arrive_q [$];
+    logic [3:0]  sent_q [$];
     longint      generated;
 
     int          delay [4];
@@ -432,6 +433,7 @@ package ipk_tb_pkg;
       chan_q.push_back(chan);
       swap_q.push_back(swap);
       arrive_q.push_back(0.0);
+      sent_q.push_back(4'd0);
       generated++;
     endfunction
 
@@ -451,6 +453,7 @@ package ipk_tb_pkg;
       if (sample_ns > arrive_q[index]) begin
         arrive_q[index] = sample_ns;
       end
+      sent_q[index][lane] = 1'b1;
       last_sent[lane] = index;
       return words_q[index][lane];
     endfunction
@@ -476,8 +479,10 @@ package ipk_tb_pkg;
       return value;
     endfunction
 
+    // A slot that a lane skipped, because its delay was cut while the lanes
+    // were in reset, never arrived.
     function bit arrived(longint index);
-      return index <= latest_sent();
+      return index <= latest_sent() && sent_q[index] == 4'b1111;
     endfunction
 
     function real arrival(longint index);
@@ -547,6 +552,9 @@ package ipk_tb_pkg;
     bit        window_on;
     real       window_start_ns;
     longint    window_words;
+    longint    window_debt;
+    ipk_epoch  window_epoch;
+    longint    lock_credit;
     longint    round_from;
     longint    round_to;
     longint    round_bytes [CHANNELS];
@@ -587,6 +595,9 @@ package ipk_tb_pkg;
       window_on = 1'b0;
       window_start_ns = 0.0;
       window_words = 0;
+      window_debt = 0;
+      window_epoch = null;
+      lock_credit = 0;
       round_from = 0;
       round_to = 0;
       flush_offered_ns = 0.0;
@@ -649,6 +660,7 @@ package ipk_tb_pkg;
       if (segment.kept) begin
         accepted_kept++;
       end
+      lock_credit += segment.credit;
       if (window_on) begin
         window_words += segment.credit;
       end
@@ -761,6 +773,7 @@ package ipk_tb_pkg;
               close(current);
             end
             current = candidate;
+            lock_credit = 0;
             relocks++;
             lock_marker.push_back(marker);
             lock_words.push_back(marker - search_slot);
@@ -785,15 +798,55 @@ package ipk_tb_pkg;
       return current.model.out_q.size() + current.model.sweep_q.size();
     endfunction
 
-    function void open_window(real now_ns);
+    // lane words of the current lock up to a slot, credited or still owed
+    function longint credit_through(longint last);
+      ipk_epoch probe = new(current.start);
+      longint total;
+      probe.advance(sender, last + 1);
+      total = probe.model.pending_control;
+      foreach (probe.model.out_q[k]) begin
+        total += probe.model.out_q[k].credit;
+      end
+      foreach (probe.model.sweep_q[k]) begin
+        total += probe.model.sweep_q[k].credit;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        foreach (probe.model.state[c].residue[k]) begin
+          total += probe.model.state[c].residue[k].credit;
+        end
+      end
+      return total;
+    endfunction
+
+    // Only lane words of slots that arrive after the opening count. Words
+    // still inside the block when the window opens are taken off what it
+    // collects, and its time starts at the arrival of the last slot before
+    // it. With equal lane rates the figure therefore stays below four words
+    // per rx cycle, short by the words held inside the block at the close.
+    function void open_window();
+      longint last = sender.latest_sent();
+      if (current == null) begin
+        bench_fail("throughput window opened with no lock");
+        return;
+      end
       window_on = 1'b1;
-      window_start_ns = now_ns;
+      window_epoch = current;
+      window_start_ns = sender.arrival(last);
+      window_debt = credit_through(last) - lock_credit;
       window_words = 0;
     endfunction
 
     function real close_window(real now_ns);
+      longint last = sender.latest_sent();
+      longint held = credit_through(last) - lock_credit;
+      longint counted = window_words - window_debt;
       window_on = 1'b0;
-      return real'(window_words) * 64.0 / (now_ns - window_start_ns);
+      if (current != window_epoch) begin
+        bench_fail("lock changed while the throughput window was open");
+      end
+      bench_note($sformatf("throughput window %0.1f ns: %0d lane words in, %0d out, %0d still in the block",
+        now_ns - window_start_ns, counted + held, counted, held));
+      return real'(counted) * 64.0 / (now_ns - window_start_ns);
     endfunction
 
     function void final_check(real end_ns);
