@@ -23,13 +23,14 @@ signoff/chitwan_ipk.toml` at SS, TT and FF with extracted parasitics and 5%
 OCV on the same layout, the rerun `signoff-2` of the gate-level, power and
 drop checks, and the project's own checks `checks-1` (`make checks` on that
 layout). `runs/04_first_signoff.rst` and `runs/06_signoff_pass.rst` have the
-details.
+details. The throughput and verification figures come from the later
+testbench runs `tb-bench-1` and `tb-mutants-1` (`runs/07_testbench_mutants.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +110.2 ps (func SS), +256.2 ps (shift SS); hold +10.7 ps (FF), +30.3 ps (SS) | signoff-1, signoff-3 |
 | Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met; rx setup above +530 ps | signoff-1 |
-| Throughput | at least 212.0 Gb/s at the segment port | 212.56 Gb/s (65-byte packets: 212.53) | signoff-1, bench `workload`, `directed` |
+| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window | tb-bench-1, bench `workload`, `directed` |
 | Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | signoff-1, bench `workload`, `lock` |
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
 | Clock skew | at most 80 ps in every domain | 37.8 ps core_clk, at most 20.5 ps rx_clkN, 1.6 ps ring_clk (SS); 22.1 ps core_clk at FF | checks-1 |
@@ -41,7 +42,7 @@ details.
 | M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | checks-1 |
 | Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 31.8 mW (16.6 mW of it macros) | signoff-2 |
 | Size | about 48,000 placed cells (estimate), nine macros | 41,805 placed standard cells (7,001.8 um2), nine macros | signoff-1 |
-| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 28 of 30 and 18 of 20 | signoff-1 |
+| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | tb-bench-1, tb-mutants-1 |
 | Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | signoff-1 |
 
 
