@@ -24,7 +24,7 @@ OCV on the same layout, the rerun `signoff-2` of the gate-level, power and
 drop checks, and the project's own checks `checks-1` (`make checks` on that
 layout). `runs/04_first_signoff.rst` and `runs/06_signoff_pass.rst` have the
 details. The throughput and verification figures come from the later
-testbench runs `tb-bench-1` and `tb-mutants-1` (`runs/07_testbench_mutants.rst`).
+testbench runs `tb-bench-1` and `tb-mutants-1` (`runs/12_testbench_mutants.rst`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
