@@ -20,3 +20,9 @@ cons-timing1,signoff timing,32,+43.2,0,+5.3,,,42547,7045,runs/07_exceptions.rst
 route-cons2,gds,32,+61.3,0,+10.2,1,0,42334,7029,runs/07_exceptions.rst
 cons-timing2,signoff timing,32,+68.4,0,+4.4,,,42334,7029,runs/07_exceptions.rst
 rc-1,hand-off views,32,,,,,0,40258,6886,runs/11_handoff_rc1.rst
+release-1.0,signoff pass,32,+110.5,0,+12.5,0,0,40258,6886,runs/13_release_1_0.rst
+rtl-noretimed,signoff rtl,32,,,,,,,,runs/10_rtl_comparison.rst
+rtl-packed,signoff rtl,32,,,,,,,,runs/10_rtl_comparison.rst
+slack-pins,signoff slack,32,+45.0,0,+8.5,,,,,runs/13_release_1_0.rst
+slack-m60,signoff slack,32,+89.4,0,+12.0,,,,,runs/13_release_1_0.rst
+merge1,signoff slack crossings exceptions constrained,32,+110.5,0,+12.5,,,40258,6886,runs/13_release_1_0.rst

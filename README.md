@@ -15,58 +15,80 @@ the north edge, and the five channel-state macros stand on the south edge.
 The three darker vertical bands are left free on M7 for a top-level bus.
 The picture is generated from the routed DEF by `scripts/layout_image.tcl`.
 
+## Release 1.0
+
+Release 1.0 is commit 1f34ee1. From a clean checkout of that commit,
+`make signoff SIGNOFF_ARGS=--record` rebuilt synthesis through GDS and the
+hand-off views and ran the whole sign-off in both modes at SS, TT and FF
+with extracted parasitics and 5% OCV: run `release-1.0` ended **SIGNOFF
+PASS** with 29 checks passed and none failed, and the project's own checks
+(`make checks`) passed in the same command. `make handoff` then found every
+view up to date. `runs/13_release_1_0.rst` holds the report excerpt.
+
 ## Targets and results
 
-Figures come from the whole sign-off runs `signoff-1` (commit 6aebfbd) and
-`signoff-3` (commit ef381f6, SIGNOFF PASS), both with `signoff run
-signoff/chitwan_ipk.toml` at SS, TT and FF with extracted parasitics and 5%
-OCV on the same layout, the rerun `signoff-2` of the gate-level, power and
-drop checks, and the project's own checks `checks-1` (`make checks` on that
-layout). `runs/04_first_signoff.rst` and `runs/06_signoff_pass.rst` have the
-details. The throughput and verification figures come from the later
-testbench runs `tb-bench-1` and `tb-mutants-1` (`runs/12_testbench_mutants.rst`).
+Every figure comes from the release build of commit 1f34ee1: the sign-off
+run `release-1.0` and the own checks of the same `make signoff`, unless
+the last column names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +110.2 ps (func SS), +256.2 ps (shift SS); hold +10.7 ps (FF), +30.3 ps (SS) | signoff-1, signoff-3 |
-| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met; rx setup above +530 ps | signoff-1 |
-| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window | tb-bench-1, bench `workload`, `directed` |
-| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | signoff-1, bench `workload`, `lock` |
+| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +110.5 ps (func SS), +383.3 ps (shift SS); hold +12.5 ps (FF), +37.8 ps (SS) | release-1.0 |
+| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | release-1.0 |
+| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | release-1.0, bench `workload`, `directed` |
+| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | release-1.0, bench `workload`, `lock` |
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
-| Clock skew | at most 80 ps in every domain | 37.8 ps core_clk, at most 20.5 ps rx_clkN, 1.6 ps ring_clk (SS); 22.1 ps core_clk at FF | checks-1 |
-| Insertion delay | at most 350 ps in every domain | 208.8 ps core_clk, at most 102.3 ps rx_clkN, 64.8 ps ring_clk (SS) | checks-1 |
-| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 38.8 ps, delay at most 143.5 ps, all eight buses (SS) | checks-1 |
-| SLVT share | at most 32% of cells | 2.35% (982 of 41,805) | checks-1 |
-| Outline | 1.5:1 rectangle, 46% starting utilization | 171.45 x 114.21 um die (1.501:1); 46.0% at the floorplan, 49.2% routed | signoff-1, checks-1 |
-| Pin edges | lanes west, segments east, ring and core clock north | all ports on their edges | checks-1 |
-| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | checks-1 |
-| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 31.8 mW (16.6 mW of it macros) | signoff-2 |
-| Size | about 48,000 placed cells (estimate), nine macros | 41,805 placed standard cells (7,001.8 um2), nine macros | signoff-1 |
-| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | tb-bench-1, tb-mutants-1 |
-| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | signoff-1 |
-
+| Clock skew | at most 80 ps in every domain | 30.6 ps core_clk, at most 19.9 ps rx_clkN, 0.6 ps ring_clk (SS); 21.2 ps core_clk at FF | release-1.0 (own checks) |
+| Insertion delay | at most 350 ps in every domain | 210.2 ps core_clk, at most 101.0 ps rx_clkN, 63.1 ps ring_clk (SS) | release-1.0 (own checks) |
+| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 21.6 ps, delay at most 141.6 ps, all eight buses (SS) | release-1.0 (own checks) |
+| SLVT share | at most 32% of cells | 2.03% of 40,258 cells | release-1.0 (own checks) |
+| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 46.00% at the floorplan, 48.21% routed | release-1.0 |
+| Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | release-1.0 (own checks), `runs/11_handoff_rc1.rst` |
+| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | release-1.0 (own checks) |
+| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 31.98 mW | release-1.0 |
+| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 36,169 synthesized cells (buffers and ties aside); 40,258 placed standard cells (6,885.8 um2) and nine macros | release-1.0 |
+| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,648 timed endpoints | release-1.0, `runs/07_exceptions.rst` |
+| RTL comparison | final netlist equal to the RTL | all 11,177 registers proved, no entry left out | release-1.0, `runs/10_rtl_comparison.rst` |
+| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | release-1.0 |
+| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | release-1.0 |
 
 ## Status
 
-The design is signed off. The whole sign-off run `signoff-3` (commit
-ef381f6, both modes, SS, TT and FF) ended SIGNOFF PASS with 29 checks passed
-and none failed (`runs/06_signoff_pass.rst`), and the project's own checks
-(`checks-1`) all passed.
+Release 1.0 is signed off (run `release-1.0`, commit 1f34ee1), and
+`signoff/pending` is empty. What was closed in this round:
 
-The RTL is frozen at commit ef381f6 (calendar depth 32). From then on an
-RTL change needs a reason from a report, a review or a failing test. At
-freeze the synthesized netlist held 36,187 cells (5,666 um2) and the routed
-layout 41,805 standard cells (7,001.8 um2) and nine macros (1,968 um2), on a
-171.45 x 114.21 um die with a 167.13 x 109.89 um core, at 46.0% starting and
-49.2% final utilization.
+- The revised locked limits are copied (42,000 planned cells, a die of at
+  most 19,600 um2), and the floorplan takes the outline of the RTL freeze as
+  fixed figures.
+- The RTL comparison passes without the `[[retimed]]` entry. The only RTL
+  change after the freeze (commit ef381f6) declares the calendar's valid bits as packed
+  vectors, with no change in behaviour (`runs/10_rtl_comparison.rst`).
+- Every drawn mutant is caught, and the throughput measure can no longer
+  exceed what the lanes supply (`runs/12_testbench_mutants.rst`).
+- Hold buffers fell from 3,102 to 1,286 once the scan chains keep the flops
+  of each clock gate together (`runs/08_hold_repair.rst`).
+- The reset exceptions end at the synchronizer stages, and each mode has
+  its own scan port budgets (`runs/07_exceptions.rst`).
+- The pin order is fixed, and `make handoff` writes the views at each corner
+  in a session of its own, the SPEF per corner and the pin order
+  (`runs/09_handoff_views.rst`, `runs/11_handoff_rc1.rst`).
 
-Every figure that rests on the macro views (their timing, power and the
-drop around them) is an estimate, since the views are scaled from the kit's
-fakeram7 figures. The GDS holds the macros as black boxes. The hold margin at
-FF is thin (+10.7 ps). Four drawn mutants still survive (a read-pointer Gray
-bit and three write-decode conditions of the calendar's shadow rows) within
-the passing score, and want sharper tests. `signoff/pending` lists what is
-open.
+Open, and not judged by the sign-off:
+
+- Every figure that rests on the macro views (their timing, power and the
+  drop around them) is an estimate, since the views are scaled from the
+  kit's fakeram7 figures. The GDS holds the macros as black boxes, and the
+  integrator must supply their layouts.
+- Hold at FF is +12.5 ps, set by the 50 ps of hold that the macro views ask
+  at the SRAM inputs.
+- The testbench's calendar loads leave one row in 32 of each group without
+  a check of foreign writes (the group's invalid entry,
+  `runs/12_testbench_mutants.rst`).
+- The timing models are written for the functional mode only, and only the
+  SS model was compared with the block's own timing. The reset pins' bounds
+  are not in the models, and the chip must add them
+  (`doc/integration.rst`).
+- The sign-off's DRC deck covers 44 of the die's 216 windows.
 
 ## Layout of the repository
 
@@ -95,7 +117,9 @@ to a folder of your choice (we keep it under `/var/cache`).
 |---|---|
 | `make ci` | the test command: the sign-off's source checks and mutants, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off and the project's own checks (`make checks`) |
+| `make signoff` | the whole sign-off and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization and pin sides, scan shift, four-state run |
+| `make hold-buffers-cts`, `make hold-buffers-route` | hold buffers of the tree and routing stages by path class |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC for both modes and the pin order in `build/handoff/` |
 | `make handoff-compare` | a few port arcs of the SS model beside the block's own timing of the same ports |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
