@@ -11,9 +11,10 @@ Figures of the layout and of the hand-off views come from the build
 ``rc-1``, the layout of commit 64ae912 (final DEF sha256 prefix
 a3eaf2253f691440) and its views from ``make handoff`` (run record "Hand-off
 views of rc-1"). It holds 40,258 standard cells. Sign-off figures name their
-run. On ``rc-1`` the run ``merge1`` made the slack, constrained, exceptions
-and crossings checks, all of which passed. The power and IR-drop figures
-still come from ``signoff-2``, on the layout frozen with the RTL.
+run. Release 1.0 (commit 1f34ee1) rebuilt this layout from a clean
+checkout with the same final DEF, and its whole sign-off (run
+``release-1.0``) passed every check, so every figure here holds for the
+release.
 
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
@@ -347,10 +348,9 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
 
 The specification limits the block's static IR drop to 3% per rail from
 those pins. The block uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44% and
-40% of the limit) at 31.8 mW, of which 16.6 mW is the macros at the
-estimated 1.8 mW each (run ``signoff-2``, on the layout frozen with the
-RTL). The drop was not measured again on ``rc-1``. The drop of the chip's
-own grid up to the pins adds to that and must be budgeted at the chip level.
+40% of the limit) at 31.98 mW on the workload at TT, with the macros at the
+estimated 1.8 mW each (run ``release-1.0``). The drop of the chip's own grid
+up to the pins adds to that and must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block
 from north to south on M7 in three vertical bands, which hold no block shape
