@@ -14,6 +14,7 @@ set_thread_count $::env(PNR_THREADS)
 read_corner_libraries
 read_db $out_dir/2_place.odb
 read_flow_constraints
+add_macro_hold_margin
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -62,11 +63,23 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_t
 puts "Clock trees: synthesis took [expr {[clock seconds] - $start}] s"
 report_cts -out_file $report_dir/cts.rpt
 
+# Spare flops
+# Protected only now, since the tree builder refuses dont_touch sinks
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}_*" [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "Clock trees: $spare_flops spare flops set dont_touch"
+
 # Constraints again, now timed through the trees
 # The port budgets count from the mean arrival at the port registers,
 # which only a built tree gives.
 set ::clock_tree_built 1
 read_flow_constraints
+add_macro_hold_margin
 
 # Repair
 set start [clock seconds]

@@ -35,7 +35,16 @@ puts "Placement: second global placement took [expr {[clock seconds] - $start}] 
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design
+
+# Spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}_*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement -verbose
 puts "Placement: repair and legalization took [expr {[clock seconds] - $start}] s"
 

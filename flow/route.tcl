@@ -15,6 +15,7 @@ read_corner_libraries
 read_db $out_dir/3_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
+add_macro_hold_margin
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment

@@ -99,6 +99,34 @@ set sync_first_stage_pattern {*stage1*}
 # Chains serpentine through bins six rows high.
 set scan_bin 1.62
 
+# Spare cells
+# One group holds what a metal-only fix is likely to need: gates for a term
+# added to a next-state or enable, a compare for a counter that must stop,
+# an AO22 as a 2:1 mux, a repeater, two flops and the group's tie cells.
+# Groups stand every 20 um over the logic and every 14 um over the packer
+# and the channel-state loop (the specification, section Floorplan).
+set spare_prefix spare
+set spare_group {
+    tielo TIELOx1 1
+    tiehi TIEHIx1 1
+    inv INVx2 2
+    buf BUFx4 1
+    nand2 NAND2x1 2
+    nor2 NOR2x1 2
+    aoi21 AOI21x1 1
+    oai21 OAI21x1 1
+    aoi22 AOI22x1 1
+    oai22 OAI22x1 1
+    xnor2 XNOR2x2 1
+    ao22 AO22x1 1
+    dff DFFHQNx1 2
+}
+set spare_pitch 20.0
+set spare_dense_pitch 14.0
+set spare_dense_modules {u_packer u_state}
+set spare_min_density 0.05
+set spare_bin 2.0
+
 # Placement
 # The density target also holds the lane strips west of the column near
 # 60%, so their input registers and wires fit.
@@ -136,6 +164,12 @@ foreach vt {R L SL} {
         lappend fill_cells ${master}_ASAP7_75t_$vt
     }
 }
+
+# Hold margin at the macro inputs
+# The macro views' 50 ps hold is an estimate. Repair holds every SRAM input
+# 30 ps beyond it, so a real macro may ask up to 80 ps at any corner (the
+# macro notes, section Timing).
+set macro_hold_margin 30
 
 # ECO on the routed database
 set eco_setup_margin 0

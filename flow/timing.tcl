@@ -25,6 +25,34 @@ proc read_flow_constraints {} {
     set_wire_rc -clock -layer $::clock_estimate_layer
 }
 
+# Hold margin at the macro inputs
+# A clock pin's own uncertainty replaces its clock's, so each macro clock
+# pin gets the largest hold uncertainty of the clock table plus the margin.
+# Only the repair stages read it; sign-off times the macros as their views
+# say.
+proc add_macro_hold_margin {} {
+    set hold 0.0
+    dict for {name figures} $::clock_table {
+        set hold [expr {max($hold, [lindex $figures 2])}]
+    }
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no macro clock pins for the hold margin"
+    }
+    set_clock_uncertainty -hold [expr {$hold + $::macro_hold_margin}] [get_pins $pins]
+    puts "Hold margin: $::macro_hold_margin ps at [llength $pins] macro clock pins"
+}
+
 # Worst slack, total negative slack and failing endpoints per capturing clock
 proc slack_by_clock {delay corner} {
     set table [dict create]

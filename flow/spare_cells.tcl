@@ -1,0 +1,312 @@
+# Spare cells for metal-only fixes, sourced after global placement
+#
+# Groups of spare gates and flops go on a grid over the placed logic, with a
+# finer grid over the packer and the channel-state loop. Every input is tied
+# to the group's own tie-low cell and every output is left open. The flops'
+# clock pins join core_clk, so that the tree reaches them and a fix gets a
+# register that is already balanced. The tree builder refuses dont_touch
+# sinks, so the flops get theirs in the clock tree stage.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# Group contents and footprint
+set spare_masters {}
+set group_width 0.0
+foreach {kind cell count} $spare_group {
+    set master [$db findMaster ${cell}_ASAP7_75t_$primary_vt]
+    if {$master eq "NULL"} {
+        error "no spare master ${cell}_ASAP7_75t_$primary_vt"
+    }
+    dict set spare_masters $kind $master
+    set group_width [expr {$group_width + $count * [$master getWidth] / double($dbu)}]
+}
+set row_height [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0.27 : [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set half_span [expr {$group_width / 4.0 + 1.0}]
+
+# Keep-outs
+# Macros with their halo and the pin channel in front of every side, grown
+# by half a group so that no spare reaches into them.
+set keepouts {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    lappend macro_boxes [list $x0 $y0 $x1 $y1]
+    set grow_x [expr {$macro_halo + $pin_channel + $half_span}]
+    set grow_y $grow_x
+    lappend keepouts [list [expr {$x0 - $grow_x}] [expr {$y0 - $grow_y}] [expr {$x1 + $grow_x}] [expr {$y1 + $grow_y}]]
+}
+
+proc spare_in_keepout {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Logic density
+# Placed standard-cell area in bins of spare_bin, taps and spares aside
+set bins [dict create]
+set dense_x {}
+set dense_y {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match "${spare_prefix}_*" [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set bin "[expr {int(($x - $core_x0) / $spare_bin)}],[expr {int(($y - $core_y0) / $spare_bin)}]"
+    if {[dict exists $bins $bin]} {
+        set area [expr {$area + [dict get $bins $bin]}]
+    }
+    dict set bins $bin $area
+    foreach module $spare_dense_modules {
+        if {[string match "${module}.*" [$inst getName]]} {
+            lappend dense_x $x
+            lappend dense_y $y
+        }
+    }
+}
+
+# Free area and logic area in a window centred on a point
+proc spare_window {x y size} {
+    global bins spare_bin core_x0 core_y0 core_x1 core_y1 macro_boxes
+    set wx0 [expr {max($x - $size / 2.0, $core_x0)}]
+    set wy0 [expr {max($y - $size / 2.0, $core_y0)}]
+    set wx1 [expr {min($x + $size / 2.0, $core_x1)}]
+    set wy1 [expr {min($y + $size / 2.0, $core_y1)}]
+    set free [expr {($wx1 - $wx0) * ($wy1 - $wy0)}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set dx [expr {min($x1, $wx1) - max($x0, $wx0)}]
+        set dy [expr {min($y1, $wy1) - max($y0, $wy0)}]
+        if {$dx > 0 && $dy > 0} {
+            set free [expr {$free - $dx * $dy}]
+        }
+    }
+    set logic 0.0
+    for {set i [expr {int(($wx0 - $core_x0) / $spare_bin)}]} {$i <= int(($wx1 - $core_x0) / $spare_bin) - 1} {incr i} {
+        for {set j [expr {int(($wy0 - $core_y0) / $spare_bin)}]} {$j <= int(($wy1 - $core_y0) / $spare_bin) - 1} {incr j} {
+            if {[dict exists $bins "$i,$j"]} {
+                set logic [expr {$logic + [dict get $bins "$i,$j"]}]
+            }
+        }
+    }
+    return [list $free $logic]
+}
+
+# Dense region
+# The middle 90% of the packer's and channel-state loop's cells, each way
+proc spare_quantile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+if {[llength $dense_x] == 0} {
+    error "no placed cells in $spare_dense_modules"
+}
+set dense_box [list [spare_quantile $dense_x 0.05] [spare_quantile $dense_y 0.05] \
+    [spare_quantile $dense_x 0.95] [spare_quantile $dense_y 0.95]]
+lassign $dense_box dense_x0 dense_y0 dense_x1 dense_y1
+
+# Grid points
+# Each grid spans its region evenly, at no more than its pitch.
+proc spare_grid {x0 y0 x1 y1 pitch} {
+    set columns [expr {max(1, int(ceil(($x1 - $x0) / $pitch - 1e-6)))}]
+    set rows [expr {max(1, int(ceil(($y1 - $y0) / $pitch - 1e-6)))}]
+    set step_x [expr {($x1 - $x0) / $columns}]
+    set step_y [expr {($y1 - $y0) / $rows}]
+    set points {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            lappend points [list [expr {$x0 + ($i + 0.5) * $step_x}] [expr {$y0 + ($j + 0.5) * $step_y}] $pitch]
+        }
+    }
+    return $points
+}
+set points {}
+foreach point [spare_grid $core_x0 $core_y0 $core_x1 $core_y1 $spare_pitch] {
+    lassign $point x y
+    if {!($x >= $dense_x0 && $x <= $dense_x1 && $y >= $dense_y0 && $y <= $dense_y1)} {
+        lappend points $point
+    }
+}
+lappend points {*}[spare_grid $dense_x0 $dense_y0 $dense_x1 $dense_y1 $spare_dense_pitch]
+
+# Points over logic, out of the keep-outs
+# A point in a keep-out moves to the nearest edge of it, within half its
+# pitch, or is dropped. So is a point whose window is mostly macro or holds
+# little logic.
+set sites {}
+set dropped {}
+foreach point $points {
+    lassign $point x y pitch
+    if {[spare_in_keepout $x $y]} {
+        set best ""
+        foreach box $keepouts {
+            lassign $box x0 y0 x1 y1
+            if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} {
+                continue
+            }
+            foreach candidate [list [list [expr {$x0 - 0.01}] $y] [list [expr {$x1 + 0.01}] $y] \
+                    [list $x [expr {$y0 - 0.01}]] [list $x [expr {$y1 + 0.01}]]] {
+                lassign $candidate cx cy
+                if {$cx - $half_span < $core_x0 || $cx + $half_span > $core_x1
+                    || $cy < $core_y0 + $row_height || $cy > $core_y1 - 3 * $row_height
+                    || [spare_in_keepout $cx $cy]} {
+                    continue
+                }
+                set move [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $move < [lindex $best 2]} {
+                    set best [list $cx $cy $move]
+                }
+            }
+        }
+        if {$best eq "" || [lindex $best 2] > $pitch / 2.0} {
+            lappend dropped [list $x $y "in a macro keep-out"]
+            continue
+        }
+        lassign $best x y
+    }
+    lassign [spare_window $x $y $pitch] free logic
+    if {$free < 0.25 * $pitch * $pitch || $logic < $spare_min_density * $free} {
+        lappend dropped [list $x $y [format "logic %.1f um2 in %.1f um2 free" $logic $free]]
+        continue
+    }
+    lappend sites [list $x $y $pitch]
+}
+
+# Rows by their origin's height, with each piece's extent and orientation
+set row_pieces [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_pieces [expr {round([$box yMin] / double($dbu) / $row_height)}] \
+        [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$row getOrient]]
+}
+
+# Groups
+# The cells of a group stand in two rows about the point, widest first,
+# each to the shorter row. Legalization moves them to free sites, after
+# which the placement stage fixes them.
+set core_net [$block findNet core_clk]
+if {$core_net eq "NULL"} {
+    error "no net core_clk for the spare flops"
+}
+set group_cells [dict create]
+set index 0
+foreach site $sites {
+    lassign $site x y pitch
+    set group [format "%s_%02d" $spare_prefix $index]
+    incr index
+
+    set low_net [odb::dbNet_create $block ${group}_low]
+    $low_net setSigType SIGNAL
+    set cells {}
+    foreach {kind cell count} $spare_group {
+        for {set k 0} {$k < $count} {incr k} {
+            set name [expr {$count == 1 ? "${group}_$kind" : "${group}_$kind$k"}]
+            set inst [odb::dbInst_create $block [dict get $spare_masters $kind] $name]
+            lappend cells $inst
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {$kind eq "tielo" && [$mterm getIoType] eq "OUTPUT"} {
+                    $iterm connect $low_net
+                } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+                    $iterm connect $core_net
+                } elseif {[$mterm getIoType] eq "INPUT"} {
+                    $iterm connect $low_net
+                }
+            }
+        }
+    }
+    dict set group_cells $group [list $x $y $pitch $cells]
+
+    set row [expr {int(($y - $core_y0) / $row_height)}]
+    set row_y [list [expr {$core_y0 + $row * $row_height}] [expr {$core_y0 + ($row + 1) * $row_height}]]
+    set widths {0.0 0.0}
+    set sorted [lsort -decreasing -command {apply {{a b} {
+        expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+    }}} $cells]
+    set group_x [expr {$core_x0 + round(($x - $group_width / 4.0 - $core_x0) / $site_width) * $site_width}]
+    foreach inst $sorted {
+        set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+        set cy [lindex $row_y $side]
+        set orient R0
+        set key [expr {round($cy / $row_height)}]
+        if {[dict exists $row_pieces $key]} {
+            foreach piece [dict get $row_pieces $key] {
+                lassign $piece px0 px1 porient
+                if {$group_x >= $px0 && $group_x < $px1} {
+                    set orient $porient
+                }
+            }
+        }
+        set cx [expr {$group_x + [lindex $widths $side]}]
+        $inst setOrient $orient
+        $inst setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $inst setPlacementStatus PLACED
+        if {![string match "*_dff*" [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+        lset widths $side [expr {[lindex $widths $side] + [[$inst getMaster] getWidth] / double($dbu)}]
+    }
+    $low_net setDoNotTouch 1
+}
+
+# Report
+set spare_area 0.0
+set spare_count 0
+dict for {group entry} $group_cells {
+    foreach inst [lindex $entry 3] {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr spare_count
+    }
+}
+set logic_area 0.0
+dict for {bin area} $bins {
+    set logic_area [expr {$logic_area + $area}]
+}
+set report [open $report_dir/spare_cells.rpt w]
+puts $report "# Spare cells, inserted after global placement"
+puts $report [format "groups %d, cells %d, area %.1f um2, %.2f%% of %.1f um2 of placed logic" \
+    [dict size $group_cells] $spare_count $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts $report [format "group width %.3f um in two rows; pitch %.1f um, %.1f um over %s" \
+    $group_width $spare_pitch $spare_dense_pitch $spare_dense_modules]
+puts $report [format "dense region %.1f %.1f %.1f %.1f um" {*}$dense_box]
+puts $report ""
+puts $report [format "%-10s %8s %8s %6s" group x y pitch]
+dict for {group entry} $group_cells {
+    lassign $entry x y pitch
+    puts $report [format "%-10s %8.2f %8.2f %6.1f" $group $x $y $pitch]
+}
+puts $report ""
+puts $report "# Dropped grid points"
+foreach point $dropped {
+    lassign $point x y reason
+    puts $report [format "%8.2f %8.2f  %s" $x $y $reason]
+}
+close $report
+puts "Spare cells: [dict size $group_cells] groups, $spare_count cells, [format %.1f $spare_area] um2"
