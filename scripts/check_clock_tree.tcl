@@ -98,6 +98,7 @@ set status [catch {
         set rise_edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
         set registers 0
         set macros 0
+        set spares 0
         set latest ""
         set earliest ""
         dict for {name sink} [dict get $sinks $clock] {
@@ -111,6 +112,9 @@ set status [catch {
                 incr macros
             } else {
                 incr registers
+                if {[string match "spare_*" $name]} {
+                    incr spares
+                }
             }
             if {$latest eq "" || $latency > [lindex $latest 0]} {
                 set latest [list $latency $name]
@@ -130,7 +134,7 @@ set status [catch {
         }
         set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
         lappend rows [list $clock $registers $macros [lindex $earliest 0] [lindex $latest 0] $skew \
-                          [lindex $earliest 1] [lindex $latest 1]]
+                          [lindex $earliest 1] [lindex $latest 1] $spares]
         if {$skew > $max_skew} {
             fail [format "%s skew %.1f ps at %s is over %s ps" $clock $skew $corner $max_skew]
         }
@@ -144,12 +148,20 @@ set status [catch {
     puts $report "## $corner"
     puts $report ""
     puts $report [format "%-9s %9s %6s %9s %9s %8s  %s" clock registers macros "min (ps)" "max (ps)" "skew" "earliest and latest sink"]
+    set spare_notes {}
     foreach row $rows {
-        lassign $row clock registers macros low high skew first last
+        lassign $row clock registers macros low high skew first last spares
         puts $report [format "%-9s %9d %6d %9.1f %9.1f %8.1f  %s" $clock $registers $macros $low $high $skew $first]
         puts $report [format "%-9s %9s %6s %9s %9s %8s  %s" "" "" "" "" "" "" $last]
+        if {$spares > 0} {
+            lappend spare_notes "$clock: $spares"
+        }
     }
     puts $report ""
+    if {[llength $spare_notes] > 0} {
+        puts $report "Registers include spare flops (spare_*, by name), measured like the others: [join $spare_notes {, }]"
+        puts $report ""
+    }
     foreach message $failures {
         puts $report "FAIL $message"
     }

@@ -31,6 +31,17 @@ set chain_clocks {
 set async_ports {core_rst_n rx_rst_n* ring_rst_n}
 set first_stage_pattern {*stage1*}
 
+# Spare cells, found by name after placement
+# Kinds that a group must hold, by master
+set spare_prefix spare
+set spare_kinds {TIELO TIEHI INV BUF NAND2 NOR2 AOI OAI XNOR2|XOR2 AO22 DFF}
+set spare_min_area_pct 1.5
+set spare_max_area_pct 2.5
+set spare_reach 20.0
+set spare_max_reach 30.0
+set spare_reach_quantile 0.99
+set spare_group_span 10.0
+
 set failures {}
 proc fail {message} {
     global failures
@@ -205,9 +216,11 @@ set status [catch {
     }
 
     # Utilization
-    # Standard cells without taps and fill, and macros, over the core
+    # Standard cells without taps and fill, and macros, over the core. The
+    # spares count in the utilization and are also given apart.
     set cell_area 0.0
     set macro_area 0.0
+    set spare_area 0.0
     set unplaced 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -219,9 +232,13 @@ set status [catch {
             set macro_area [expr {$macro_area + $area}]
         } elseif {![$master isEndCap] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
             set cell_area [expr {$cell_area + $area}]
+            if {[string match "${spare_prefix}_*" [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+            }
         }
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set utilization_without_spares [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]
     if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
         fail [format "utilization %.2f%% at the floorplan is outside %.0f +- %.0f%%" $utilization $target_utilization $utilization_tolerance]
     }
@@ -668,6 +685,9 @@ set status [catch {
         }
         set loose 0
         foreach inst [$block getInsts] {
+            if {[string match "${spare_prefix}_*" [$inst getName]]} {
+                continue
+            }
             if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
                 incr loose
             }
@@ -677,8 +697,182 @@ set status [catch {
         }
     }
 
+    # Spare cells
+    # Complete groups, each tight and out of the macro keep-outs, tied to
+    # its own tie-low cell, outputs open, flops on core_clk and in no chain,
+    # fixed in place, and near enough to every other cell
+    set spare_groups [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match "${spare_prefix}_*" $name]} {
+            continue
+        }
+        if {![regexp "^${spare_prefix}_(\\d+)_" $name -> group]} {
+            fail "spare $name has no group number"
+            continue
+        }
+        dict lappend spare_groups $group $inst
+    }
+    if {$stage eq "floorplan" && [dict size $spare_groups] > 0} {
+        fail "spares are in the floorplan, before placement"
+    }
+    if {$stage eq "place"} {
+        set spare_mix [dict create]
+        foreach {kind cell count} [setting spare_group] {
+            dict incr spare_mix $cell $count
+        }
+        foreach kind $spare_kinds {
+            set found 0
+            dict for {cell count} $spare_mix {
+                if {[regexp "^($kind)" $cell]} {
+                    set found 1
+                }
+            }
+            if {!$found} {
+                fail "the spare group holds no $kind"
+            }
+        }
+        set keepout [expr {$halo + [setting pin_channel]}]
+        set macro_boxes {}
+        foreach inst [concat $eb_insts $state_insts] {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [expr {[um [$box xMin]] - $keepout}] [expr {[um [$box yMin]] - $keepout}] \
+                [expr {[um [$box xMax]] + $keepout}] [expr {[um [$box yMax]] + $keepout}]]
+        }
+        set centres {}
+        set spare_cells 0
+        dict for {group insts} $spare_groups {
+            set mix [dict create]
+            set tie_net ""
+            foreach inst $insts {
+                set master [[$inst getMaster] getName]
+                regsub {_ASAP7_75t_.*$} $master {} cell
+                dict incr mix $cell
+                if {[string match TIELO* $master]} {
+                    set tie_net [[$inst findITerm L] getNet]
+                }
+            }
+            if {$mix ne $spare_mix && [lsort -stride 2 $mix] ne [lsort -stride 2 $spare_mix]} {
+                fail "spare group $group holds {$mix}, not {$spare_mix}"
+            }
+            if {$tie_net eq "" || $tie_net eq "NULL"} {
+                fail "spare group $group has no tie-low net"
+                continue
+            }
+            foreach iterm [$tie_net getITerms] {
+                if {![string match "${spare_prefix}_${group}_*" [[$iterm getInst] getName]]} {
+                    fail "the tie net of spare group $group reaches [[$iterm getInst] getName]"
+                }
+            }
+            if {[llength [$tie_net getBTerms]] > 0} {
+                fail "the tie net of spare group $group reaches a port"
+            }
+            set x0 1e9
+            set y0 1e9
+            set x1 -1e9
+            set y1 -1e9
+            foreach inst $insts {
+                incr spare_cells
+                set name [$inst getName]
+                if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+                    fail "spare $name is [$inst getPlacementStatus], not fixed"
+                }
+                set box [$inst getBBox]
+                set x0 [expr {min($x0, [um [$box xMin]])}]
+                set y0 [expr {min($y0, [um [$box yMin]])}]
+                set x1 [expr {max($x1, [um [$box xMax]])}]
+                set y1 [expr {max($y1, [um [$box yMax]])}]
+                foreach area $macro_boxes {
+                    if {[um [$box xMax]] > [lindex $area 0] && [um [$box xMin]] < [lindex $area 2]
+                        && [um [$box yMax]] > [lindex $area 1] && [um [$box yMin]] < [lindex $area 3]} {
+                        fail "spare $name is inside a macro halo or pin channel"
+                    }
+                }
+                if {[dict exists $chained $name]} {
+                    fail "spare $name is in scan chain [dict get $chained $name]"
+                }
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    set net [$iterm getNet]
+                    if {[$mterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {[$mterm getIoType] eq "OUTPUT"} {
+                        if {$net ne "NULL" && ![string match TIELO* [[$inst getMaster] getName]]
+                            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                            fail "spare $name drives [$net getName]"
+                        }
+                    } elseif {[$mterm getName] eq "CLK"} {
+                        if {$net eq "NULL" || [clock_port $net] ne "core_clk"} {
+                            fail "spare flop $name is not on core_clk"
+                        }
+                    } elseif {$net eq "NULL" || [$net getId] != [$tie_net getId]} {
+                        fail "spare $name/[$mterm getName] is not on its group's tie net"
+                    }
+                }
+            }
+            if {$x1 - $x0 > $spare_group_span || $y1 - $y0 > $spare_group_span} {
+                fail [format "spare group %s spans %.2f x %.2f um" $group [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            }
+            lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        }
+
+        # Distance from every other standard cell to the nearest group
+        set reaches {}
+        if {[llength $centres] > 0} {
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isEndCap] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+                    || [string match "${spare_prefix}_*" [$inst getName]] || [string match FILLER* [$master getName]]
+                    || [string match DECAP* [$master getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set x [um $x]
+                set y [um $y]
+                set nearest 1e9
+                foreach centre $centres {
+                    set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                    if {$distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+                lappend reaches $nearest
+            }
+        }
+        set spare_pct [expr {100.0 * $spare_area / ($cell_area - $spare_area)}]
+        if {[dict size $spare_groups] == 0 || [llength $reaches] == 0} {
+            fail "no spare groups"
+            set reach_quantile 0.0
+            set reach_max 0.0
+        } else {
+            set reaches [lsort -real $reaches]
+            set reach_quantile [lindex $reaches [expr {int($spare_reach_quantile * ([llength $reaches] - 1))}]]
+            set reach_max [lindex $reaches end]
+            if {$reach_quantile > $spare_reach} {
+                fail [format "%.0f%% of the cells lie within %.1f um of a spare group, beyond %.1f um" \
+                    [expr {100 * $spare_reach_quantile}] $reach_quantile $spare_reach]
+            }
+            if {$reach_max > $spare_max_reach} {
+                fail [format "a cell lies %.1f um from the nearest spare group, beyond %.1f um" $reach_max $spare_max_reach]
+            }
+            if {$spare_pct < $spare_min_area_pct || $spare_pct > $spare_max_area_pct} {
+                fail [format "spares take %.2f%% of the other cells' area, outside %.1f to %.1f%%" \
+                    $spare_pct $spare_min_area_pct $spare_max_area_pct]
+            }
+        }
+    }
+
     puts [format "check_floorplan: %s stage, die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, utilization %.2f%%" \
         $stage $die_width $die_height $aspect $core_width $core_height $utilization]
+    if {$stage eq "place"} {
+        puts [format "check_floorplan: utilization %.2f%% without the spares (spare_*), which are %.1f um2" \
+            $utilization_without_spares $spare_area]
+        puts [format "check_floorplan: spares %d groups, %d cells, %.1f um2, %.2f%% of the other cells' area" \
+            [dict size $spare_groups] $spare_cells $spare_area $spare_pct]
+        puts [format "check_floorplan: spare reach %.1f um for %.0f%% of the cells, %.1f um at most" \
+            $reach_quantile [expr {100 * $spare_reach_quantile}] $reach_max]
+    }
     puts "check_floorplan: M7 bands hold $band_tracks of $core_tracks core tracks"
     puts [format "check_floorplan: M7 band widths %s um for a ninth of %.3f um, shapes inside %d fixed and %d routed" \
         [join [lmap band $bands {format %.3f [um [expr {[lindex $band 1] - [lindex $band 0]}]]}] /] $core_width \

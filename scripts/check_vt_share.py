@@ -65,15 +65,17 @@ def kind_of(master, lef_class):
     raise CheckError(f"{master} has the LEF class {lef_class}, which this check does not know")
 
 
-def measure(def_path, lef_paths):
+def measure(def_path, lef_paths, spare_prefix):
     classes = read_lef_classes(lef_paths)
-    counts = {"macro": 0, "tap": 0, "fill": 0, "decap": 0, "endcap": 0, "logic": 0}
+    counts = {"macro": 0, "tap": 0, "fill": 0, "decap": 0, "endcap": 0, "logic": 0, "spare": 0}
     vt_counts = {name: 0 for name in VT_NAMES.values()}
     unplaced = []
     for name, master, placed in read_components(def_path):
         if master not in classes:
             raise CheckError(f"{name} is a {master}, which no LEF defines")
         kind = kind_of(master, classes[master])
+        if kind == "logic" and name.startswith(spare_prefix):
+            kind = "spare"
         if not placed:
             unplaced.append(name)
             continue
@@ -92,13 +94,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     lines = [f"# SLVT share of {args.def_path}", ""]
     failures = []
     try:
-        counts, vt_counts, unplaced = measure(args.def_path, args.lef)
+        counts, vt_counts, unplaced = measure(args.def_path, args.lef, args.spare_prefix)
     except (CheckError, OSError) as error:
         failures.append(str(error))
         counts = None
@@ -107,13 +110,15 @@ def main():
         logic = counts["logic"]
         lines.append("| Placed instances | Count |")
         lines.append("| --- | ---: |")
-        for kind, title in (("logic", "standard cells (counted)"), ("tap", "tap cells"),
+        for kind, title in (("logic", "standard cells (counted)"),
+                            ("spare", f"spare cells ({args.spare_prefix}*, not counted)"), ("tap", "tap cells"),
                             ("fill", "fill cells"), ("decap", "decap cells"),
                             ("endcap", "end caps"), ("macro", "macros")):
             lines.append(f"| {title} | {counts[kind]} |")
         lines.append("")
         lines.append("The share counts every placed standard cell except the physical-only")
-        lines.append("ones (taps, fill, decaps and end caps), which carry no logic.")
+        lines.append("ones (taps, fill, decaps and end caps), which carry no logic, and the")
+        lines.append("spare cells, found by name, which carry none until an ECO uses them.")
         lines.append("")
         lines.append("| Flavour | Cells | Share |")
         lines.append("| --- | ---: | ---: |")

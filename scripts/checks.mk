@@ -4,7 +4,7 @@
 # miss or when it cannot run.
 
 .PHONY: checks checks-placed checks-clock-tree checks-gray checks-gray-placed checks-vt checks-vt-placed \
-	checks-m7 checks-utilization checks-scan checks-scan-placed checks-x clean-checks \
+	checks-m7 checks-utilization checks-scan checks-scan-placed checks-x checks-macro-hold clean-checks \
 	hold-buffers-cts hold-buffers-route
 
 # One check at a time, so that the thread counts below hold.
@@ -27,6 +27,9 @@ CHECK_MAX_LATENCY_PS := 350
 CHECK_MAX_SPREAD_PS  := 200
 CHECK_MAX_SLVT_PCT   := 32
 
+# Hold slack kept at every SRAM input at FF, beyond what the macro views ask
+CHECK_MACRO_HOLD_MARGIN_PS := 30
+
 # Kit views for simulation and extraction, read where they lie
 KIT_VERILOG  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 MACRO_MODELS := $(foreach macro,$(MACROS),views/$(macro).sv)
@@ -39,7 +42,8 @@ CHECK_SIM_THREADS ?= 4
 CHECK_SIM_TIMEOUT ?= 600
 CHECK_X_PLUSARGS  ?= +test=workload +seed=1
 
-checks: checks-clock-tree checks-gray checks-vt checks-m7 checks-utilization checks-scan checks-x
+checks: checks-clock-tree checks-gray checks-vt checks-m7 checks-utilization checks-scan checks-x \
+	checks-macro-hold
 
 checks-placed: checks-gray-placed checks-vt-placed checks-scan-placed checks-x
 
@@ -72,6 +76,31 @@ checks-clock-tree: $(CHECKS_DIR)/final.spef
 	  done; \
 	  if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; } > $(CHECKS_DIR)/clock_tree.rpt; \
 	cat $(CHECKS_DIR)/clock_tree.rpt; \
+	exit $$status
+
+# Hold slack at the SRAM inputs, at FF against the margin and at SS as a
+# figure; both corners side by side on one thread each
+# $(call macro_hold_corner,CORNER,LIBS)
+macro_hold_corner = $(VIEW_ENV) HOLD_DEF=$(FINAL_DEF) HOLD_SPEF=$(CHECKS_DIR)/final.spef HOLD_LIBS="$(2)" \
+	HOLD_CORNER=$(1) HOLD_SDC=$(SDC_FUNC) HOLD_MARGIN=$(CHECK_MACRO_HOLD_MARGIN_PS) \
+	HOLD_REPORT=$(CHECKS_DIR)/macro_hold/$(1).rpt \
+	$(CHECK_CORNER_CMD) scripts/check_macro_hold.tcl > $(CHECKS_DIR)/macro_hold/$(1).log 2>&1
+
+checks-macro-hold: $(CHECKS_DIR)/final.spef
+	@rm -rf $(CHECKS_DIR)/macro_hold
+	@mkdir -p $(CHECKS_DIR)/macro_hold
+	$(call macro_hold_corner,FF,$(FF_LIBS)) & ff=$$!; \
+	$(call macro_hold_corner,SS,$(SS_LIBS)) & ss=$$!; \
+	status=0; \
+	for job in $$ff $$ss; do wait $$job || status=1; done; \
+	{ echo "# Hold slack at the SRAM inputs of $(FINAL_DEF), extracted, with OCV derates"; echo; \
+	  echo "Every input keeps $(CHECK_MACRO_HOLD_MARGIN_PS) ps of slack at FF beyond the views' hold."; echo; \
+	  for corner in FF SS; do \
+	    cat $(CHECKS_DIR)/macro_hold/$$corner.rpt 2>/dev/null || { echo "FAIL no result at $$corner"; status=1; }; \
+	    grep -h "ERROR" $(CHECKS_DIR)/macro_hold/$$corner.log || true; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo PASS; else echo FAIL; fi; } > $(CHECKS_DIR)/macro_hold.rpt; \
+	cat $(CHECKS_DIR)/macro_hold.rpt; \
 	exit $$status
 
 # Gray pointer buses at SS

@@ -11,6 +11,10 @@ SUMMARY = re.compile(r"^check_floorplan: (floorplan|place) stage, die ([\d.]+) x
 TRACKS = re.compile(r"^check_floorplan: M7 bands hold (\d+) of (\d+) core tracks$")
 BANDS = re.compile(r"^check_floorplan: M7 band widths (\S+) um for a ninth of ([\d.]+) um, "
                    r"shapes inside (\d+) fixed and (\d+) routed$")
+SPARE_UTILIZATION = re.compile(r"^check_floorplan: utilization ([\d.]+)% without the spares \((\S+)\), "
+                               r"which are ([\d.]+) um2$")
+SPARES = re.compile(r"^check_floorplan: spares (\d+) groups, (\d+) cells, ([\d.]+) um2, ([\d.]+)% of the other cells' area$")
+SPARE_REACH = re.compile(r"^check_floorplan: spare reach ([\d.]+) um for (\d+)% of the cells, ([\d.]+) um at most$")
 VERDICT = re.compile(r"^check_floorplan: (PASS|FAIL .*|ERROR .*)$")
 
 
@@ -28,7 +32,8 @@ def read_log(path):
     for line in Path(path).read_text().splitlines():
         if not line.startswith("check_floorplan:"):
             continue
-        for key, pattern in (("summary", SUMMARY), ("tracks", TRACKS), ("bands", BANDS)):
+        for key, pattern in (("summary", SUMMARY), ("tracks", TRACKS), ("bands", BANDS),
+                             ("spare_utilization", SPARE_UTILIZATION), ("spares", SPARES), ("reach", SPARE_REACH)):
             match = pattern.match(line)
             if match:
                 result[key] = match.groups()
@@ -55,11 +60,25 @@ def utilization_report(start, final, names):
         if "summary" in log:
             summary = log["summary"]
             lines.append(f"| {title} | {name} | {summary[4]} x {summary[5]} | {summary[6]}% |")
+    if "spare_utilization" in final:
+        utilization, pattern, area = final["spare_utilization"]
+        lines.append(f"| after routing, without the spares ({pattern}, {area} um2) | {names[1]} | | {utilization}% |")
     lines.append("")
     lines.append("Utilization counts standard cells, clock tree and repair buffers included, and macros")
-    lines.append("over the core. Taps, fill and decaps are left out. The floorplan check holds the start")
-    lines.append("to 46% +- 2%.")
+    lines.append("over the core. Taps, fill and decaps are left out. The spare cells, found by name, count")
+    lines.append("in the final figure and are also taken out in a row of their own. The floorplan check")
+    lines.append("holds the start to 46% +- 2%.")
     lines.append("")
+    failures = []
+    if "spares" in final and "reach" in final:
+        groups, cells, area, share = final["spares"]
+        reach, quantile, reach_max = final["reach"]
+        lines.append(f"Spare cells on the final layout: {groups} groups, {cells} cells, {area} um2 ({share}% of the")
+        lines.append(f"other cells' area); {quantile}% of the cells lie within {reach} um of a group, and every")
+        lines.append(f"cell within {reach_max} um.")
+        lines.append("")
+    elif not final["error"]:
+        failures.append("final check: no spare figures")
     port_fails = [fail for fail in final["fails"] if fail.startswith("port ")]
     if final["error"]:
         lines.append("Pin sides on the final layout: not checked")
@@ -68,7 +87,6 @@ def utilization_report(start, final, names):
     else:
         lines.append("Pin sides on the final layout: every port on its edge and layer")
     lines.append("")
-    failures = []
     for title, log in (("floorplan", start), ("final", final)):
         if log["error"]:
             failures.append(f"{title} check: {log['error']}")

@@ -12,7 +12,7 @@ from pathlib import Path
 CHAIN_LINE = re.compile(r"^chain (\d+) (\S+) (\d+) (\S+) (\S+)$")
 FLOP_LINE = re.compile(r"^  (\S+)$")
 PORT_LINE = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_$]*)\s*;")
-CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+\S")
+CELL_LINE = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s+(\S+)")
 MODULE_LINE = re.compile(r"^\s*module\s+([A-Za-z0-9_]+)\s*\(([^)]*)\)\s*;")
 DECLARATION_LINE = re.compile(r"^\s*(input|output)\s+([^;]+);")
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
@@ -61,9 +61,10 @@ def read_chains(path):
     return chains
 
 
-def read_netlist(path, top):
+def read_netlist(path, top, spare_prefix):
     ports = []
     cells = set()
+    spare_flops = []
     in_top = False
     for line in Path(path).read_text().splitlines():
         module = re.match(r"^\s*module\s+(\S+?)\s*[(;]", line)
@@ -82,9 +83,11 @@ def read_netlist(path, top):
         cell = CELL_LINE.match(line)
         if cell:
             cells.add(cell.group(1))
+            if cell.group(2).startswith(spare_prefix) and re.match(r"S?DFF|SDF", cell.group(1)):
+                spare_flops.append(cell.group(2))
     if not ports:
         raise CheckError(f"{path} has no module {top} with ports")
-    return ports, cells
+    return ports, cells, spare_flops
 
 
 def read_models(paths):
@@ -219,7 +222,11 @@ def testbench(top, ports, chains, patterns, cycles, snapshot, resets, record):
 
 def prepare(args):
     chains = read_chains(args.chains)
-    ports, cells = read_netlist(args.netlist, args.top)
+    ports, cells, spare_flops = read_netlist(args.netlist, args.top, args.spare_prefix)
+    chained = {flop for chain in chains.values() for flop in chain["flops"]}
+    listed = sorted(chained.intersection(spare_flops))
+    if listed:
+        raise CheckError(f"spare flop {listed[0]} is in a chain")
     models = read_models(args.cell_model)
     widths = {name: width for _, name, width in ports}
     if sorted(chains) != list(range(widths.get("scan_in", 0))) or widths.get("scan_out") != widths.get("scan_in"):
@@ -241,7 +248,8 @@ def prepare(args):
               str((work / "scan_shift_tb.v").resolve())]
     (work / "files.f").write_text("\n".join(files) + "\n")
     print(f"scan_shift: {len(chains)} chains, longest {longest}, {cycles} shift cycles at {PERIOD_NS:g} ns")
-    return {"chains": chains, "patterns": patterns, "cycles": cycles, "snapshot": snapshot}
+    return {"chains": chains, "patterns": patterns, "cycles": cycles, "snapshot": snapshot,
+            "spare_flops": spare_flops}
 
 
 def simulate(args):
@@ -338,6 +346,9 @@ def judge(args, plan):
     for row in rows:
         lines.append("| {} | {} | {} | {} | {} | {} | {} |".format(*row))
     lines.append("")
+    lines.append(f"{len(plan['spare_flops'])} spare flops ({args.spare_prefix}*, found by name) are in no chain and")
+    lines.append("are not shifted.")
+    lines.append("")
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append("FAIL" if failures else "PASS")
@@ -360,6 +371,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
     try:
         plan = prepare(args)
