@@ -18,7 +18,8 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(SDC_FILES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_
 	flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	$(PLATFORM_DIR)/openRoad/make_tracks.tcl tools/tools.mk
 PLACE_INPUTS = $(PNR_DIR)/1_floorplan.odb $(SDC_FILES) $(SS_LIBS) \
-	flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(PLATFORM_DIR)/setRC.tcl tools/tools.mk
+	flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(PLATFORM_DIR)/setRC.tcl \
+	tools/tools.mk
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -172,6 +173,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_ENV = DESIGN=$(DESIGN) PNR_THREADS=$(PNR_THREADS) HANDOFF_DB=$(PNR_DIR)/5_final.odb
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
 	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN)_pins.csv \
+	$(HANDOFF_DIR)/$(DESIGN)_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 
 handoff: $(HANDOFF_FILES) $(PNR_DIR)/images/6_final.png
@@ -198,6 +200,11 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/5_final.odb $(SDC_FILES) flow/handoff
 $(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(PNR_DIR)/5_final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< --out $@ --summary $(HANDOFF_DIR)/$(DESIGN)_pin_buses.csv
+
+# Spare cells for the next ECO: place and what each pin is tied to
+$(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(PNR_DIR)/5_final.def scripts/spare_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_table.py $< $(addprefix --lef ,$(CELL_LEFS)) --out $@
 
 # Sign-off corners and their libraries and extraction models. The kit's
 # rules hold a single model, so the three SPEF files carry the same values.
