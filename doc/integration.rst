@@ -385,12 +385,12 @@ The block was signed off with every input, clocks included, driven by a
 ``BUFx2_ASAP7_75t_R`` (the last repeater or flop of the neighbouring block)
 and with 2 fF on every output. The chip must drive the inputs at least as
 hard and load the outputs no more, or time the difference itself. The
-timing models take the chip's own slews and loads, from 0 to 320 ps at the
-inputs and up to each output's limit at the outputs. The limit is 46 fF, or
-92 fF on ``seg_valid``, every ``scan_out``, 18 of the ``seg_desc`` bits and
-``seg_data[61]``. It counts the pin's own capacitance, which the models give
-as 0.2 to 19.0 fF (the port net's wire and loads inside the block), and the
-chip's timing tool adds that to the chip's load.
+timing models of ``rc-1`` take the chip's own slews and loads, from 0 to
+320 ps at the inputs and up to each output's limit at the outputs. The limit
+is 46 fF, or 92 fF on ``seg_valid``, every ``scan_out``, 18 of the
+``seg_desc`` bits and ``seg_data[61]``. It counts the pin's own capacitance,
+which the models give as 0.2 to 19.0 fF (the port net's wire and loads
+inside the block), and the chip's timing tool adds that to the chip's load.
 
 The neighbours must also meet the budgets outside the block, given above
 for each interface, against the mean clock arrival at the block's registers.
@@ -478,15 +478,15 @@ the SS model with the block's own timing of the same ports (run record
 
 The scan chains' own arcs (``scan_in`` setup and hold, ``scan_out`` clock
 to output) are in the functional models and hold in ``shift`` too, since the
-same flops and trees serve both modes. The ``core_clk`` chains need up to
-115 ps of hold at ``scan_in`` at SS (88 ps at FF), because their first flops
-sit deep in the ``core_clk`` tree.
+same flops and trees serve both modes. In the models of ``rc-1`` the
+``core_clk`` chains need up to 115 ps of hold at ``scan_in`` at SS (88 ps at
+FF), because their first flops sit deep in the ``core_clk`` tree.
 
 A script or hand calculation that reads an output's table at the chip's load
 alone must add the pin's own capacitance first. The load axis starts at
 that capacitance, and a reading below it comes out early, by as much as
 74 ps at SS with 2 fF on ``seg_desc[16]``, whose own capacitance is
-17.3 fF.
+17.3 fF (SS model of ``rc-1``).
 
 Estimated macro views
 ---------------------

@@ -5,7 +5,7 @@ Chitwan-IPK interface
 bytes of up to 64 channels into 32-byte segments for the packet buffer. This
 document gives everything that is seen at the ports and at the ring's
 registers, in enough detail to build a checker from it. The architecture and
-its budgets are in the specification (``spec.rst``).
+its budgets are in the specification.
 
 Ports
 -----
@@ -176,7 +176,7 @@ The channel calendar
 
 A calendar names the channel of each data slot. It has a level-1 table of 32
 entries, each naming one of 8 port groups, and for each group a level-2 table
-of ``CAL_L2_DEPTH`` entries (16 in this build), each a valid bit and a 6-bit
+of ``CAL_L2_DEPTH`` entries (32 in this build), each a valid bit and a 6-bit
 channel. There are two banks of all tables: the active bank, which is read,
 and the shadow bank, which the ring writes.
 

@@ -3,14 +3,14 @@ Chitwan-IPK specification
 
 ``chitwan_ipk`` takes the four SERDES lanes of one 200G lane group and packs
 the bytes of up to 64 channels into 32-byte segments for the packet buffer.
-It is one flat block in ASAP7 with a 1.125 GHz core clock, about 48,000
-placed cells and nine SRAM macros. Data flows from west to east. The lanes
-enter on the west edge, segments leave on the east edge, and the ring and the
-core clock come in on the north edge.
+It is one flat block in ASAP7 with a 1.125 GHz core clock, 40,258 placed
+standard cells (run ``release-1.0``) and nine SRAM macros. Data flows from
+west to east. The lanes enter on the west edge, segments leave on the east
+edge, and the ring and the core clock come in on the north edge.
 
 The behaviour at the ports and at the ring registers is defined in the
-interface specification (``interface.rst``) and is not repeated here. This
-document covers how the block is built and why its sizes are what they are.
+interface specification and is not repeated here. This document covers how
+the block is built and why its sizes are what they are.
 
 Rates
 -----
@@ -101,7 +101,7 @@ Memories
 Both are 64 words of 64 bits with one write port and one read port. The kit
 has no memory of either organisation, so the project generates their views.
 Their pins, sizes and timing, and the basis of each figure, are given in the
-macro document (``macros.rst``). Every figure that rests on these views is an
+document on the SRAM macros. Every figure that rests on these views is an
 estimate. We assume 1.8 mW per macro at full access rate in the power and IR
 checks. A 1R1W read of the address written in the same cycle returns the old
 word, which the state loop relies on (see Forwarding).
@@ -280,14 +280,17 @@ Calendar
 The calendar has a level-1 table of 32 entries, each naming one of 8 port
 groups, and for each group a level-2 table of ``CAL_L2_DEPTH`` entries, each
 a valid bit and a 6-bit channel. A full round is 32 x ``CAL_L2_DEPTH`` data
-slots, 512 at the planned depth of 16. Both banks together take
-2 x (32 x 3 + 8 x ``CAL_L2_DEPTH`` x 7) flops, which is 1,984 at depth 16,
-1,088 at 8 and 3,776 at 32. The depth moves the area more than any other
+slots, 1,024 at the build's depth of 32. Both banks together take
+2 x (32 x 3 + 8 x ``CAL_L2_DEPTH`` x 7) flops, which is 3,776 at depth 32,
+1,088 at 8 and 1,984 at 16. The depth moves the area more than any other
 parameter and sets the bandwidth granularity, not the throughput. Depths
-from 8 to 32 are accepted, and the depth is set after trial synthesis to come
-nearest 48,000 placed cells. Trial synthesis gave 27,818 cells at depth 8 and
-36,181 at depth 32, and placement adds about 5%, so we set the depth to 32
-(``ipk_pkg``); the trial is recorded in ``runs/``.
+from 8 to 32 are accepted, and the plan set the depth after trial synthesis
+to come nearest its estimate of 48,000 placed cells. Trial synthesis gave
+27,818 cells at depth 8 (run ``syn-d8``) and 36,181 at depth 32 (run
+``syn-d32``), and the first placement added about 4% at depth 16 (runs
+``syn-d16`` and ``place-d16``), so we set the depth to 32 (``ipk_pkg``).
+The specification's limits now plan 42,000 placed cells, and synthesis of
+the release gave 36,187 cells (run ``release-1.0``).
 
 Restart at markers
 ~~~~~~~~~~~~~~~~~~
@@ -297,11 +300,11 @@ calendar position as the sender. A marker period has 1,023 data slots, which
 is not a multiple of the round length, so the position at a marker would
 otherwise differ from period to period and could not be found after lock.
 Every marker slot therefore restarts the calendar at both ends, setting
-``i``, every ``ptr[g]`` and the round count to 0. Note that at depth 16 a
-marker period holds two rounds less one slot, so the last entry of the
-second round (``L2[L1[31]][15]``) is reached once fewer per period than the
-others of its group. At depth 32 a round is 1,024 data slots, one more
-than a marker period, so the last position of the round is never reached.
+``i``, every ``ptr[g]`` and the round count to 0. At depth 32 a round is
+1,024 data slots, one more than a marker period, so the last position of the
+round is never reached. At depth 16 a marker period would hold two rounds
+less one slot, so the last entry of the second round (``L2[L1[31]][15]``)
+would be reached once fewer per period than the others of its group.
 
 Swap
 ~~~~
