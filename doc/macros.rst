@@ -141,9 +141,16 @@ typical corner. Its clock-to-output delay is 218 ps, and its setup and hold
 times are 50 ps. For the slow and fast corners we scaled the typical figures by
 the clock-to-Q delay of the kit's ``DFFHQNx1_ASAP7_75t_R`` (RVT) at that
 corner over its delay at the typical corner. The delay is the mean of the rise
-and fall arcs at the middle of the table (40 ps input slew, 5.76 fF load). Hold
-stays at 50 ps at every corner, because a scaled-down hold time would be
-optimistic at the fast corner.
+and fall arcs at the middle of the table (40 ps input slew, 5.76 fF load).
+
+The 50 ps of hold at every SRAM input is the ``hold_rising`` constraint of
+that typical view, which is 50 ps on every input pin and flat over the data
+and clock slews of its table. ``fakeram_figures`` in
+``scripts/gen_macro_views.py`` reads it from the kit's Liberty file, taking
+the largest ``hold_rising`` value of the view. We keep it at 50 ps at every
+corner instead of scaling it, because a hold time scaled down at the fast
+corner would be optimistic. The kit's view is a placeholder memory, so 50 ps
+is an estimate and not the hold time of a real macro.
 
 .. table:: Corner scaling
 
