@@ -519,6 +519,42 @@ module chitwan_ipk_tb;
     end
   endtask
 
+  // The invalid row of each group was written last in the load, so writes
+  // that it wrongly took from other rows never showed. Here it takes the
+  // channel of the group's next valid row, and that row is then written
+  // invalid. A row that takes the writes of other rows ends up invalid or
+  // with the spare channel, like the other rows of a load.
+  task automatic move_invalid_rows(input ipk_calendar bank, output ipk_calendar moved);
+    string rows = "";
+    moved = bank.copy();
+    for (int g = 0; g < GROUPS; g++) begin
+      int row = -1;
+      int next = -1;
+      if (!bank.group_used(g)) begin
+        continue;
+      end
+      for (int e = 0; e < CAL_L2_DEPTH && row < 0; e++) begin
+        if (!bank.l2_valid[g][e]) begin
+          row = e;
+        end
+      end
+      for (int k = 1; k < CAL_L2_DEPTH && row >= 0 && next < 0; k++) begin
+        if (bank.l2_valid[g][(row + k) % CAL_L2_DEPTH]) begin
+          next = (row + k) % CAL_L2_DEPTH;
+        end
+      end
+      if (next < 0) begin
+        continue;
+      end
+      moved.set_entry(g, row, bank.l2_chan[g][next]);
+      moved.l2_valid[g][next] = 1'b0;
+      u_ring.write(12'h100 + 32 * g + row, {2'b01, 6'(moved.l2_chan[g][row])});
+      u_ring.write(12'h100 + 32 * g + next, {2'b00, 6'(spare_channel(moved, g))});
+      rows = {rows, $sformatf(" %0d:%0d>%0d", g, row, next)};
+    end
+    bench_note($sformatf("invalid level-2 rows made valid, group:row>new invalid row:%s", rows));
+  endtask
+
   task automatic wait_locked(input int polls);
     logic [7:0] value;
     for (int k = 0; k < polls; k++) begin
@@ -1166,6 +1202,7 @@ module chitwan_ipk_tb;
     int order [$];
     ipk_calendar first;
     ipk_calendar second;
+    ipk_calendar moved;
     longint marker;
     logic [7:0] value;
     int relocks_before;
@@ -1199,6 +1236,17 @@ module chitwan_ipk_tb;
     if (value[STATUS_PENDING]) begin
       bench_fail("a swap is pending after a ring reset and flagged markers");
     end
+
+    // invalid rows of both banks
+    // These calendars read every row at least once a marker period, and a
+    // slot of a running channel is empty only in a gap after a packet. So
+    // three periods on the first bank, and the rest of the run on the
+    // second, see every moved row carry data.
+    move_invalid_rows(first, moved);
+    swap_to(moved, 1'b0, marker);
+    wait_slot(marker + 3 * MARKER_PERIOD);
+    move_invalid_rows(second, moved);
+    swap_to(moved, 1'b0, marker);
 
     // frames cut by or sent during a ring reset
     fork
