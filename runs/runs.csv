@@ -26,3 +26,7 @@ rtl-packed,signoff rtl,32,,,,,,,,runs/10_rtl_comparison.rst
 slack-pins,signoff slack,32,+45.0,0,+8.5,,,,,runs/13_release_1_0.rst
 slack-m60,signoff slack,32,+89.4,0,+12.0,,,,,runs/13_release_1_0.rst
 merge1,signoff slack crossings exceptions constrained,32,+110.5,0,+12.5,,,40258,6886,runs/13_release_1_0.rst
+tb-bench-base,signoff bench,32,,,,,,,,runs/17_testbench_invalid_entry.rst
+tb-bench,signoff bench,32,,,,,,,,runs/17_testbench_invalid_entry.rst
+tb-mut,signoff bench coverage mutants,32,,,,,,,,runs/17_testbench_invalid_entry.rst
+tb-rowmut,rtl simulation,32,,,,,,,,runs/17_testbench_invalid_entry.rst
