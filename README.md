@@ -81,9 +81,6 @@ Open, and not judged by the sign-off:
   integrator must supply their layouts.
 - Hold at FF is +12.5 ps, set by the 50 ps of hold that the macro views ask
   at the SRAM inputs.
-- The testbench's calendar loads leave one row in 32 of each group without
-  a check of foreign writes (the group's invalid entry,
-  `runs/12_testbench_mutants.rst`).
 - The timing models are written for the functional mode only, and only the
   SS model was compared with the block's own timing. The reset pins' bounds
   are not in the models, and the chip must add them
