@@ -65,6 +65,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set cell_count 0
 set cell_area 0.0
+set spare_count 0
+set spare_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 set fill_count 0
@@ -80,11 +82,17 @@ foreach inst [$block getInsts] {
     } else {
         incr cell_count
         set cell_area [expr {$cell_area + $area}]
+        if {[string match "${spare_prefix}_*" [$inst getName]]} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 set summary [open $report_dir/cells_final.rpt w]
 puts $summary [format "standard_cells   %d" $cell_count]
 puts $summary [format "cell_area_um2    %.1f" $cell_area]
+puts $summary [format "spare_cells      %d" $spare_count]
+puts $summary [format "spare_area_um2   %.1f" $spare_area]
 puts $summary [format "tap_area_um2     %.1f" $tap_area]
 puts $summary [format "macro_area_um2   %.1f" $macro_area]
 puts $summary [format "fill_cells       %d" $fill_count]
