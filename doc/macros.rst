@@ -152,6 +152,30 @@ corner instead of scaling it, because a hold time scaled down at the fast
 corner would be optimistic. The kit's view is a placeholder memory, so 50 ps
 is an estimate and not the hold time of a real macro.
 
+Because a real macro may ask more, the layout keeps a hold margin of 30 ps
+at every SRAM input, beyond what the views ask. A macro may then ask up to
+80 ps at any corner, 60% more than the estimate and more than the
+estimate's own typical figure scaled to SS (73.8 ps), and the layout still
+holds. The repair stages read the margin as a hold uncertainty on the
+macro clock pins, so it costs nothing at sign-off, which times the macros as
+their views say. Setup at these inputs has more than 200 ps to spare at SS,
+so the hold buffers cost no setup. The cost is in the hold buffers, about
+1,100 more than at release 1.0 (run record *Hold margin at the SRAM
+inputs*).
+
+.. table:: Hold slack at the SRAM inputs at FF, with the views as they are
+
+   =====================  ===========  ===========  ================
+   Run                    Worst (ps)   Under 30 ps  Inputs timed
+   =====================  ===========  ===========  ================
+   ``release-1.0``        11.4         509          651
+   ``release-1.1``        40.2         0            651
+   =====================  ===========  ===========  ================
+
+Both rows come from ``make checks-macro-hold`` on the routed layout with
+the extraction of the project's own checks. 51 inputs of two state macros
+are tied off and have no path.
+
 .. table:: Corner scaling
 
    ======  =================  ==================  =======
@@ -204,8 +228,9 @@ with the kit's corner.
 Floorplan notes
 ---------------
 
-The fast corner still needs 50 ps of hold at every macro input, so the placer
-must leave room for a few hold buffers in front of each pin row.
+The fast corner needs 50 ps of hold at every macro input, and the layout
+adds 30 ps of margin, so the placer must leave room for several hold
+buffers in front of each pin row.
 
 M5 power straps must not cross the north pin row of ``ipk_ram_1r1w_64x64``,
 since each strap there covers the vias to one or two pins. In a trial route

@@ -589,13 +589,100 @@ Signals route on M2 to M7, clocks on M4 and up. One third of the M7 tracks is
 left to a top-level bus that crosses the block from north to south. It takes
 three vertical bands, each a ninth of the core width (about 18 um), over the
 full height. The bands are M7 routing obstructions and hold no block shape on
-M7, power vias included. The integration notes (``integration.rst``) give
-their positions.
+M7, power vias included. The integration notes give their positions.
 
 M8 (horizontal) and M9 (vertical) carry the power grid, reached from the
 M1/M2 rails through sparse straps below. The block's supply pins are on M9.
 Static IR drop must stay within 3% per rail with 1.8 mW for each of the nine
 macros, 16.2 mW in all.
+
+Spare cells
+~~~~~~~~~~~
+
+The block is placed 256 times on the chip, so a fault found after the masks
+are made must be mended on the metal layers alone. Groups of spare cells are
+placed for that, spread over the logic. They are inserted after global
+placement, before legalization, and every name starts with ``spare_NN_``,
+where NN is the group number. An ECO finds them by that name.
+
+The mix of one group follows the fixes that this design is most likely to
+need. The kit has no 2:1 mux, so an AO22 with one of the inverters serves
+as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Typical use
+   * - ``INVx2``
+     - 2
+     - an inverted term, a mux select
+   * - ``BUFx4``
+     - 1
+     - a repeater on a long net, a delay on a short path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a term added to a next-state or a load enable
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a qualified term, such as an enable gated by a condition
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select or a counter that must stop at a limit
+   * - ``XNOR2x2``
+     - 1
+     - a compare bit, a parity or toggle term
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux
+   * - ``DFFHQNx1``
+     - 2
+     - a register bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's inputs, a constant for a fix
+
+A group has 17 cells, 7.61 um of row in two rows, 2.06 um2.
+
+Every input of a group goes to the group's own ``TIELOx1``, never to a
+signal net, so a fix only cuts that tie and wires the new signal. Every
+output is left open. The ``TIEHIx1`` output is open too, for a fix that
+needs a constant 1. The flops' D is tied low and their clock pin is on
+``core_clk``, so the tree builder reaches them and balances them with the
+other registers. A fix then needs D and QN alone. The flops have no reset
+pin, like the functional registers (see Resets), so a fix that needs a
+reset gates it into D with a spare NOR or AOI. The lane and ring domains
+have no spare flop on their own clocks. A fix there must move a spare
+flop's clock pin onto a leaf net of that clock and time the result.
+
+The gates are dont_touch from insertion and the flops from the clock tree
+stage on, because the tree builder refuses dont_touch sinks. All spares are
+fixed after legalization. The flops are not scan flops and stay out of the
+chains. The project's own checks find the spares by name and count them
+apart from the design's cells.
+
+The groups stand on a grid. The spacing comes from how far a fix net may
+run at SS. A ``NAND2x1`` at SS adds about 6.4 ps per fF (40 ps input slew),
+and a routed net has about 0.17 fF/um, so a fix net costs about 1.1 ps per
+um. A group every 20 um leaves no cell much more than 20 um from one (half
+the pitch each way), which is about 22 ps of wire. The core paths keep
+some 90 ps of setup slack after routing, so such a fix fits in most paths.
+The packer and the channel-state loop hold the paths nearest the period
+and the feedback loops that a fix is most likely to touch, so their region
+(the middle 90% of their cells each way) gets a grid of 14 um, about 15 ps.
+Each grid spans its region evenly at no more than its pitch: 9 x 6 points
+over the core and 6 x 3 over the dense region. A point inside a macro halo
+or pin channel, grown by half a group, moves to the nearest edge of it
+within half a pitch, or is dropped. A point whose window holds less than 5%
+logic is dropped, which leaves out the empty north-east corner.
+
+In run ``release-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
+1.86% of the other cells' area, within the usual 1.5% to 2%. 99% of the
+other cells lie within 17.0 um of a group and every one within 28.9 um.
+The floorplan check holds a layout to a complete mix in every group, the
+ties, the keep-outs, 1.5% to 2.5% of the area, 20 um for 99% of the cells
+and 30 um for all.
 
 Sign-off targets
 ----------------
