@@ -166,13 +166,23 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds &: $(PNR_DIR)/gds.sha
 		-rd black_boxes="$(MACROS)" 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
 
 # Views for the top level: GDS, LEF abstract, netlist, the SDC of both
-# modes, and parasitics and a Liberty model at SS, TT and FF (one session
-# each), with the pin order read from the routed DEF
+# modes, and parasitics and Liberty models of both modes at SS, TT and FF
+# (one session each), with the pin order read from the routed DEF
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_ENV = DESIGN=$(DESIGN) PNR_THREADS=$(PNR_THREADS) HANDOFF_DB=$(PNR_DIR)/5_final.odb
+
+# Timing models by mode and corner: the functional ones keep the names of
+# release 1.0 (chitwan_ipk_ss), the shift ones name their mode
+# (chitwan_ipk_shift_ss). File and library have the same name.
+handoff_model = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+HANDOFF_MODELS_func := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_model,func,$(corner)).lib)
+HANDOFF_MODELS_shift := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_model,shift,$(corner)).lib)
+
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
 	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN)_pins.csv \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODELS_$(mode)))
 
 handoff: $(HANDOFF_FILES) $(PNR_DIR)/images/6_final.png
 
@@ -215,12 +225,32 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(PNR_DIR)/5_final.odb $(HANDOFF_RC_RULES) flow
 		HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$*) HANDOFF_FILE=$@ \
 		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_spef.log
 
-# The functional mode's timing, from the SDC without input drivers
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(SDC_FILES) flow/handoff.tcl
+# Each mode's constraints. The shift SDC holds scan_en at 1, which would
+# leave the port without an arc, so the shift models release it and time
+# it as a switching input: the chip needs its setup and hold at the end of
+# shift. test_mode stays at 1 in shift and scan_en at 0 in func.
+HANDOFF_SDC_func = $(SDC_FUNC)
+HANDOFF_SDC_shift = $(SDC_SHIFT)
+HANDOFF_RELEASE_func =
+HANDOFF_RELEASE_shift = scan_en
+
+# $(call handoff_liberty,MODE,CORNER): a timing model from the SDC without
+# input drivers, with the corner's libraries and SPEF alone
+define handoff_liberty
 	@mkdir -p $(@D) $(PNR_DIR)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(SDC_FUNC) \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_FILE=$@ \
-		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_lib.log
+	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_SDC=$(HANDOFF_SDC_$(1)) \
+		HANDOFF_RELEASE="$(HANDOFF_RELEASE_$(1))" HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+		HANDOFF_LIBRARY=$(call handoff_model,$(1),$(2)) HANDOFF_FILE=$@ \
+		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$(1)_$(2)_lib.log
+endef
+
+$(HANDOFF_MODELS_func): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
+		$(SDC_FILES) flow/handoff.tcl
+	$(call handoff_liberty,func,$*)
+
+$(HANDOFF_MODELS_shift): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
+		$(SDC_FILES) flow/handoff.tcl
+	$(call handoff_liberty,shift,$*)
 
 # A few ports' arcs in the SS model beside the block's own timing of the
 # same ports, with and without on-chip variation; the load is the SDC's

@@ -83,6 +83,11 @@ switch -- $view {
         set ::sdc_views 1
         set ::clock_tree_built 1
         read_sdc $::env(HANDOFF_SDC)
+
+        # Ports timed as switching inputs despite the SDC's case analysis
+        foreach port $::env(HANDOFF_RELEASE) {
+            unset_case_analysis [get_ports $port]
+        }
         read_spef $::env(HANDOFF_SPEF)
         write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $design $out_file
     }
