@@ -252,21 +252,47 @@ $(HANDOFF_MODELS_shift): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/5_fina
 		$(SDC_FILES) flow/handoff.tcl
 	$(call handoff_liberty,shift,$*)
 
-# A few ports' arcs in the SS model beside the block's own timing of the
-# same ports, with and without on-chip variation; the load is the SDC's
+# Each model's arcs of a few ports beside the block's own timing of the
+# same ports, in a session per mode and corner, with the SDC's 2 fF on each
+# output. Reset pins cannot be listed, because the block bounds them with
+# max_delay and no clock. Input checks must equal the block's with on-chip
+# variation. Clock to output is set against the block without it. The
+# model writer puts late arcs a little later and early arcs a little
+# earlier than the block, and reading between its load points moves a
+# figure either way, so an output arc may be pessimistic by a picosecond
+# but optimistic by 0.3 ps only.
 .PHONY: handoff-compare
 HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
-HANDOFF_COMPARE_PORTS ?= rx_data0[0] seg_ready ring_in_valid scan_in[0] core_rst_n \
+HANDOFF_COMPARE_PORTS_func ?= rx_data0[0] seg_ready ring_in_valid scan_in[0] \
 	seg_valid seg_data[0] ring_out_valid scan_out[0]
+HANDOFF_COMPARE_PORTS_shift ?= scan_en scan_in[0] scan_in[11] scan_in[15] \
+	scan_out[0] scan_out[11] scan_out[15]
 HANDOFF_COMPARE_LOAD ?= 2
-HANDOFF_COMPARE_ENV = PORT_LIBS="$(SS_LIBS)" PORT_DB=$(PNR_DIR)/5_final.odb PORT_SDC=$(SDC_FUNC) \
-	PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef PORT_NAMES="$(HANDOFF_COMPARE_PORTS)"
+HANDOFF_COMPARE_INPUT_TOLERANCE ?= 0.01
+HANDOFF_COMPARE_OUTPUT_TOLERANCE ?= 0.3
+HANDOFF_COMPARE_OUTPUT_PESSIMISM ?= 1
+HANDOFF_COMPARE_INPUTS = $(PNR_DIR)/5_final.odb $(SDC_FILES) scripts/liberty_arcs.py scripts/port_timing.tcl
 
-handoff-compare: $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss.spef scripts/liberty_arcs.py scripts/port_timing.tcl
-	@mkdir -p $(HANDOFF_COMPARE_DIR)
-	$(PYTHON) scripts/liberty_arcs.py $< --load $(HANDOFF_COMPARE_LOAD) --pins $(HANDOFF_COMPARE_PORTS) \
-		--out $(HANDOFF_COMPARE_DIR)/model_ss.csv
-	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss.csv \
-		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss.log
-	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss_no_derate.csv PORT_NO_DERATE=1 \
-		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss_no_derate.log
+handoff-compare: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE_DIR)/$(mode)_$(corner).csv))
+
+# $(call handoff_compare,MODE,CORNER): the block's arcs, then the model's
+# read at the same ports and the two side by side in the target
+define handoff_compare
+	@mkdir -p $(@D)
+	PORT_LIBS="$(HANDOFF_LIBS_$(2))" PORT_DB=$(PNR_DIR)/5_final.odb PORT_SDC=$(HANDOFF_SDC_$(1)) \
+		PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef PORT_LOAD=$(HANDOFF_COMPARE_LOAD) \
+		PORT_RELEASE="$(HANDOFF_RELEASE_$(1))" \
+		PORT_NAMES="$(HANDOFF_COMPARE_PORTS_$(1))" PORT_REPORT=$(@D)/block_$(1)_$(2).csv \
+		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(@D)/block_$(1)_$(2).log
+	$(PYTHON) scripts/liberty_arcs.py $< --load $(HANDOFF_COMPARE_LOAD) \
+		--pins $(foreach port,$(HANDOFF_COMPARE_PORTS_$(1)),'$(port)') --out $(@D)/model_$(1)_$(2).csv \
+		--against $(@D)/block_$(1)_$(2).csv --report $@ \
+		--input-tolerance $(HANDOFF_COMPARE_INPUT_TOLERANCE) --output-tolerance $(HANDOFF_COMPARE_OUTPUT_TOLERANCE) \
+		--output-pessimism $(HANDOFF_COMPARE_OUTPUT_PESSIMISM)
+endef
+
+$(HANDOFF_COMPARE_DIR)/func_%.csv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_COMPARE_INPUTS)
+	$(call handoff_compare,func,$*)
+
+$(HANDOFF_COMPARE_DIR)/shift_%.csv: $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_COMPARE_INPUTS)
+	$(call handoff_compare,shift,$*)

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Port arcs of a block's Liberty timing model, read at one slew and load."""
+"""Port arcs of a block's Liberty timing model, read at one slew and load,
+and set against the block's own timing of the same ports."""
 
 import argparse
 import bisect
 import csv
 import fnmatch
+import os
 import re
 import sys
 
@@ -141,6 +143,129 @@ def lookup(table, inputs):
     return low + row_weight * (high - low)
 
 
+def model_rows(pins, inputs):
+    rows = []
+    for pin in pins:
+        if not pin["arcs"]:
+            rows.append([pin["name"], pin["direction"], "", "none", "", "", ""])
+        for arc in pin["arcs"]:
+            side = "early" if arc["early"] else "late"
+            # A timing tool adds the pin's own capacitance to the load
+            # outside, and the output tables start at that total.
+            pin_inputs = dict(inputs)
+            pin_inputs["total_output_net_capacitance"] += pin["capacitance"]
+            for table_kind, table in arc["tables"].items():
+                try:
+                    value = lookup(table, pin_inputs)
+                except (KeyError, IndexError, TypeError, ValueError) as error:
+                    raise LibertyError(f"cannot read {table_kind} of {pin['name']}: {error}") from error
+                rows.append([pin["name"], pin["direction"], arc["related_pin"], arc["timing_type"],
+                             side, table_kind, f"{value:.2f}"])
+    return rows
+
+
+# Model arcs in the block report's terms
+CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "hold_rising": "hold", "hold_falling": "hold",
+          "rising_edge": "clock_to_output", "falling_edge": "clock_to_output"}
+EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+BLOCK_COLUMNS = ["port", "arc", "edge", "clock", "block_ps", "no_derate_ps", "path_end", "note"]
+
+
+def model_arcs(rows):
+    arcs = {}
+    for pin, _, clock, timing_type, side, table, value in rows:
+        if timing_type == "none":
+            arcs[(pin, "none", "", "")] = None
+            continue
+        if timing_type not in CHECKS:
+            raise LibertyError(f"cannot compare the {timing_type} arc of {pin}")
+        check = CHECKS[timing_type]
+        if check == "clock_to_output":
+            check += "_" + side
+        key = (pin, check, EDGES[table], clock)
+        if key in arcs:
+            raise LibertyError(f"{pin} has two {check} arcs for {EDGES[table]} data from {clock}")
+        arcs[key] = float(value)
+    return arcs
+
+
+def figure(text, where):
+    if text == "":
+        return None
+    try:
+        return float(text)
+    except ValueError as error:
+        raise LibertyError(f"{where}: {text!r} is not a figure") from error
+
+
+def read_block(path):
+    try:
+        with open(path, encoding="ascii", newline="") as handle:
+            lines = list(csv.reader(handle))
+    except (OSError, UnicodeDecodeError) as error:
+        raise LibertyError(f"cannot read {path}: {error}") from error
+    if not lines or lines[0] != BLOCK_COLUMNS:
+        raise LibertyError(f"{path} does not start with the columns {','.join(BLOCK_COLUMNS)}")
+    block = {}
+    for number, line in enumerate(lines[1:], start=2):
+        if len(line) != len(BLOCK_COLUMNS):
+            raise LibertyError(f"{path} line {number} has {len(line)} columns: {','.join(line)}")
+        port, check, edge, clock, derated, plain, path_end, note = line
+        where = f"{path} line {number}"
+        if (port, check, edge, clock) in block:
+            raise LibertyError(f"{where} repeats {port} {check} {edge} {clock}")
+        block[(port, check, edge, clock)] = {"block": figure(derated, where), "no_derate": figure(plain, where),
+                                             "path_end": path_end, "note": note}
+    if len(block) == 0:
+        raise LibertyError(f"{path} holds no arc")
+    return block
+
+
+def compare(model, block, input_tolerance, output_tolerance, output_pessimism):
+    """One row per arc in either. Input checks are set against the block
+    with its on-chip variation, clock to output against the block without
+    it, and there a model may be later on the late side or earlier on the
+    early side by output_pessimism, but optimistic by output_tolerance only."""
+    results = []
+    for key in sorted(set(model) | set(block)):
+        port, check, edge, clock = key
+        value = model.get(key)
+        found = block.get(key)
+        output = check.startswith("clock_to_output")
+        column = "no_derate" if output else "block"
+        if not output:
+            low, high = -input_tolerance, input_tolerance
+        elif check.endswith("late"):
+            low, high = -output_tolerance, output_pessimism
+        else:
+            low, high = -output_pessimism, output_tolerance
+        row = {"port": port, "arc": check, "edge": edge, "clock": clock,
+               "model_ps": "" if value is None else f"{value:.2f}",
+               "block_ps": "", "no_derate_ps": "", "compared_with": column,
+               "difference_ps": "", "allowed_ps": f"{low:+g} to {high:+g}", "result": "", "path_end": ""}
+        if found:
+            for name in ("block", "no_derate"):
+                if found[name] is not None:
+                    row[name + "_ps"] = f"{found[name]:.2f}"
+            row["path_end"] = found["path_end"]
+        if check == "none":
+            row["result"] = "no arc in the model" if key in model else "no path in the block"
+        elif key not in model:
+            row["result"] = "missing in the model"
+        elif key not in block:
+            row["result"] = "missing in the block"
+        elif "max_delay" in found["note"]:
+            row["result"] = "not comparable: " + found["note"]
+        elif found[column] is None:
+            row["result"] = "no figure in the block" + (" without derates" if output else "")
+        else:
+            difference = round(value - found[column], 2)
+            row["difference_ps"] = f"{difference:+.2f}"
+            row["result"] = "match" if low - 1e-9 <= difference <= high + 1e-9 else "differs"
+        results.append(row)
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty")
@@ -149,13 +274,16 @@ def main():
     parser.add_argument("--data-slew", type=float, default=0.0, help="data pin transition")
     parser.add_argument("--load", type=float, default=0.0, help="output load outside the pin")
     parser.add_argument("--out", help="CSV file; default standard output")
+    parser.add_argument("--against", help="the block's own arcs of the same pins, from port_timing.tcl")
+    parser.add_argument("--report", help="CSV file of the comparison, with --against")
+    parser.add_argument("--input-tolerance", type=float, default=0.01, help="ps, setup and hold")
+    parser.add_argument("--output-tolerance", type=float, default=0.3,
+                        help="ps, clock to output: a late arc earlier or an early arc later than the block")
+    parser.add_argument("--output-pessimism", type=float, default=1.0,
+                        help="ps, clock to output: a late arc later or an early arc earlier than the block")
     args = parser.parse_args()
-
-    try:
-        cell, pins = read_library(args.liberty)
-    except LibertyError as error:
-        print(f"liberty_arcs: ERROR {error}", file=sys.stderr)
-        return 1
+    if args.report and not args.against:
+        parser.error("--report needs --against")
 
     inputs = {
         "related_pin_transition": args.clock_slew,
@@ -163,36 +291,54 @@ def main():
         "input_net_transition": args.clock_slew,
         "total_output_net_capacitance": args.load,
     }
-    # Brackets are bus indices here, never character classes.
-    patterns = [pattern.replace("[", "[[]") for pattern in args.pins]
-    chosen = [pin for pin in pins if any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in patterns)]
-    if not chosen:
-        print(f"liberty_arcs: ERROR no pin of {cell} matches {' '.join(args.pins)}", file=sys.stderr)
+    try:
+        cell, pins = read_library(args.liberty)
+        # Brackets are bus indices here, never character classes.
+        patterns = [pattern.replace("[", "[[]") for pattern in args.pins]
+        chosen = [pin for pin in pins if any(fnmatch.fnmatchcase(pin["name"], pattern) for pattern in patterns)]
+        missing = [pattern for pattern, name in zip(patterns, args.pins)
+                   if not any(fnmatch.fnmatchcase(pin["name"], pattern) for pin in pins)]
+        if missing:
+            raise LibertyError(f"no pin of {cell} matches {' '.join(missing)}")
+        rows = model_rows(chosen, inputs)
+        results = None
+        if args.against:
+            results = compare(model_arcs(rows), read_block(args.against),
+                              args.input_tolerance, args.output_tolerance, args.output_pessimism)
+    except LibertyError as error:
+        print(f"liberty_arcs: ERROR {error}", file=sys.stderr)
         return 1
 
     handle = open(args.out, "w", encoding="ascii") if args.out else sys.stdout
     writer = csv.writer(handle, lineterminator="\n")
     writer.writerow(["pin", "direction", "related_pin", "timing_type", "side", "table", "value"])
-    for pin in chosen:
-        if not pin["arcs"]:
-            writer.writerow([pin["name"], pin["direction"], "", "none", "", "", ""])
-        for arc in pin["arcs"]:
-            side = "early" if arc["early"] else "late"
-            # A timing tool adds the pin's own capacitance to the load
-            # outside, and the output tables start at that total.
-            pin_inputs = dict(inputs)
-            pin_inputs["total_output_net_capacitance"] = args.load + pin["capacitance"]
-            for table_kind, table in arc["tables"].items():
-                try:
-                    value = lookup(table, pin_inputs)
-                except (KeyError, IndexError, TypeError) as error:
-                    print(f"liberty_arcs: ERROR cannot read {table_kind} of {pin['name']}: {error}", file=sys.stderr)
-                    return 1
-                writer.writerow([pin["name"], pin["direction"], arc["related_pin"], arc["timing_type"],
-                                 side, table_kind, f"{value:.2f}"])
+    writer.writerows(rows)
     if args.out:
         handle.close()
-    return 0
+    if results is None:
+        return 0
+
+    if args.report:
+        with open(args.report, "w", encoding="ascii") as handle:
+            writer = csv.DictWriter(handle, fieldnames=list(results[0]), lineterminator="\n")
+            writer.writeheader()
+            writer.writerows(results)
+    failed = [row for row in results if row["result"] != "match"]
+    library = os.path.basename(args.liberty)
+    for row in failed:
+        print(f"liberty_arcs: ERROR {row['port']} {row['arc']} {row['edge']} {row['clock']}: {row['result']}"
+              f" (model {row['model_ps'] or '-'}, block {row['block_ps'] or '-'},"
+              f" without derates {row['no_derate_ps'] or '-'})", file=sys.stderr)
+    for kind in ("setup", "hold", "clock_to_output_late", "clock_to_output_early"):
+        compared = [row for row in results if row["difference_ps"] and row["arc"] == kind]
+        if compared:
+            differences = [float(row["difference_ps"]) for row in compared]
+            print(f"liberty_arcs: {library} {kind}, {len(compared)} arcs, model - block"
+                  f" {min(differences):+.2f} to {max(differences):+.2f} ps")
+    print(f"liberty_arcs: {library} {len(results) - len(failed)} of {len(results)} arcs match"
+          f" (inputs within {args.input_tolerance:g} ps, outputs {args.output_tolerance:g} ps optimistic"
+          f" or {args.output_pessimism:g} ps pessimistic)")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

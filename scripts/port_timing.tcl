@@ -1,6 +1,6 @@
 # Port arcs of the routed block, in the form a timing model gives them
 # Run with PORT_LIBS, PORT_DB, PORT_SPEF, PORT_SDC, PORT_NAMES and PORT_REPORT,
-# and optionally PORT_NO_DERATE.
+# and optionally PORT_LOAD and PORT_RELEASE.
 
 set status [catch {
     foreach name {PORT_LIBS PORT_DB PORT_SPEF PORT_SDC PORT_NAMES PORT_REPORT} {
@@ -20,12 +20,22 @@ set status [catch {
     set ::clock_tree_built 1
     read_sdc $::env(PORT_SDC)
     read_spef $::env(PORT_SPEF)
+    if {[info exists ::env(PORT_LOAD)] && $::env(PORT_LOAD) ne ""} {
+        set_load $::env(PORT_LOAD) [all_outputs]
+    }
 
-    # PORT_NO_DERATE=1 times without on-chip variation, to see what a
-    # model's arc leaves out.
-    if {[info exists ::env(PORT_NO_DERATE)] && $::env(PORT_NO_DERATE)} {
-        set_timing_derate -early 1.0
-        set_timing_derate -late 1.0
+    # Ports that the model writer releases from case analysis. The SDC gives
+    # them no input delay, so each gets one of 0 from every clock. The data
+    # delay is the same from any of them, and the capture clock picks the path.
+    set released {}
+    if {[info exists ::env(PORT_RELEASE)]} {
+        set released $::env(PORT_RELEASE)
+    }
+    foreach port $released {
+        unset_case_analysis [get_ports $port]
+        foreach clock [all_clocks] {
+            set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+        }
     }
 
     proc path_text {args} {
@@ -50,12 +60,14 @@ set status [catch {
 
     # Setup or hold of an input as a model states it: the data delay from
     # the pin against the capturing clock's latency and the flop's own check.
-    proc input_check {port delay edge} {
-        set text [path_text -path_delay $delay -${edge}_from [get_ports $port]]
+    proc input_check {port delay edge clock} {
+        set text [path_text -path_delay $delay -${edge}_from [get_ports $port] -to [get_clocks $clock]]
         if {[string match "*No paths found*" $text]} {
-            return [list "" "" "no path"]
+            return {}
         }
-        regexp -line {^Endpoint: (\S+)} $text -> endpoint
+        if {![regexp -line {^Endpoint: (\S+)} $text -> endpoint]} {
+            error "no endpoint in the path:\n$text"
+        }
         set lines [split $text \n]
         set port_line "^\[\\^v\] [string map {[ \\[ ] \\]} $port] \\(in\\)"
         lassign [columns $lines 0 $port_line "port arrival"] index - port_time
@@ -84,42 +96,82 @@ set status [catch {
     }
 
     # Clock to output: the arrival at the pin from the clock's edge at its port
-    proc output_delay {port delay edge} {
-        set text [path_text -path_delay $delay -${edge}_to [get_ports $port]]
+    proc output_delay {port delay edge clock} {
+        set text [path_text -path_delay $delay -from [get_clocks $clock] -${edge}_to [get_ports $port]]
         if {[string match "*No paths found*" $text]} {
-            return [list "" "" "no path"]
+            return {}
         }
-        regexp -line {^Startpoint: (\S+)} $text -> startpoint
+        if {![regexp -line {^Startpoint: (\S+)} $text -> startpoint]} {
+            error "no startpoint in the path:\n$text"
+        }
         set lines [split $text \n]
         lassign [columns $lines 0 {^clock \S+ \((rise|fall) edge\)} "launch edge"] index - edge_time
         lassign [columns $lines $index {^data arrival time} "data arrival"] - - arrival
         return [list [format %.2f [expr {$arrival - $edge_time}]] $startpoint ""]
     }
 
-    set report [open $::env(PORT_REPORT).partial w]
-    puts $report "port,arc,edge,block_ps,path_end,note"
-    foreach port $::env(PORT_NAMES) {
-        if {[llength [get_ports $port]] != 1} {
-            error "no single port $port"
-        }
-        set direction [get_property [get_ports $port] direction]
-        foreach edge {rise fall} {
-            if {$direction eq "input"} {
-                lassign [input_check $port max $edge] figure endpoint note
-                puts $report [join [list $port setup $edge $figure $endpoint "\"$note\""] ,]
-                lassign [input_check $port min $edge] figure endpoint note
-                puts $report [join [list $port hold $edge $figure $endpoint "\"$note\""] ,]
-            } else {
-                lassign [output_delay $port max $edge] figure startpoint note
-                puts $report [join [list $port clock_to_output_late $edge $figure $startpoint ""] ,]
-                lassign [output_delay $port min $edge] figure startpoint note
-                puts $report [join [list $port clock_to_output_early $edge $figure $startpoint ""] ,]
+    # Every arc of the ports, one row per port, check, data edge and clock.
+    # A port with no path at all keeps one row without a figure.
+    proc port_arcs {} {
+        set rows [dict create]
+        set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+        foreach port $::env(PORT_NAMES) {
+            if {[llength [get_ports $port]] != 1} {
+                error "no single port $port"
             }
+            if {[get_property [get_ports $port] direction] eq "input"} {
+                set checks {setup max hold min}
+            } else {
+                set checks {clock_to_output_late max clock_to_output_early min}
+            }
+            set found 0
+            foreach {check delay} $checks {
+                foreach edge {rise fall} {
+                    foreach clock $clocks {
+                        if {[string match clock_to_output* $check]} {
+                            set arc [output_delay $port $delay $edge $clock]
+                        } else {
+                            set arc [input_check $port $delay $edge $clock]
+                        }
+                        if {[llength $arc]} {
+                            dict set rows [list $port $check $edge $clock] $arc
+                            incr found
+                        }
+                    }
+                }
+            }
+            if {!$found} {
+                dict set rows [list $port none "" ""] [list "" "" "no path"]
+            }
+        }
+        return $rows
+    }
+
+    # Once with the SDC's on-chip variation, as the input checks of a model
+    # hold it, and once without, as its output arcs do
+    set derated [port_arcs]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set plain [port_arcs]
+
+    set report [open $::env(PORT_REPORT).partial w]
+    puts $report "port,arc,edge,clock,block_ps,no_derate_ps,path_end,note"
+    dict for {key arc} $derated {
+        lassign $arc figure path_end note
+        set no_derate ""
+        if {[dict exists $plain $key]} {
+            set no_derate [lindex [dict get $plain $key] 0]
+        }
+        puts $report [join [list {*}$key $figure $no_derate $path_end "\"$note\""] ,]
+    }
+    dict for {key arc} $plain {
+        if {![dict exists $derated $key]} {
+            puts $report [join [list {*}$key "" [lindex $arc 0] [lindex $arc 1] "\"found without derates only\""] ,]
         }
     }
     close $report
     file rename -force $::env(PORT_REPORT).partial $::env(PORT_REPORT)
-    puts "port_timing: [llength $::env(PORT_NAMES)] ports written to $::env(PORT_REPORT)"
+    puts "port_timing: [dict size $derated] arcs of [llength $::env(PORT_NAMES)] ports written to $::env(PORT_REPORT)"
 } message]
 
 if {$status} {
