@@ -26,3 +26,8 @@ rtl-packed,signoff rtl,32,,,,,,,,runs/10_rtl_comparison.rst
 slack-pins,signoff slack,32,+45.0,0,+8.5,,,,,runs/13_release_1_0.rst
 slack-m60,signoff slack,32,+89.4,0,+12.0,,,,,runs/13_release_1_0.rst
 merge1,signoff slack crossings exceptions constrained,32,+110.5,0,+12.5,,,40258,6886,runs/13_release_1_0.rst
+models-1,hand-off models,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-all,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-grid,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-probe,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-cell,model writer check,,,,,,,,,runs/16_handoff_models.rst
