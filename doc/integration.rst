@@ -412,6 +412,9 @@ committed.
      - ``chitwan_ipk.lef``
    * - timing model of ``func``, one per corner (SS, TT, FF)
      - ``chitwan_ipk_ss.lib``, ``chitwan_ipk_tt.lib``, ``chitwan_ipk_ff.lib``
+   * - timing model of ``shift``, one per corner
+     - ``chitwan_ipk_shift_ss.lib``, ``chitwan_ipk_shift_tt.lib``,
+       ``chitwan_ipk_shift_ff.lib``
    * - routed netlist, scan chains stitched
      - ``chitwan_ipk.v``
    * - parasitics, one per corner
@@ -423,18 +426,29 @@ committed.
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same values. Each timing model is written in a session of its own, with
-only its corner's libraries and SPEF loaded, and from the functional
+only its corner's libraries and SPEF loaded, and from its mode's
 constraints without the input driving cells, which the model would
-otherwise count into every arc.
+otherwise count into every arc. The library in each file has the file's
+name (``chitwan_ipk_shift_ss`` and so on). Every model calls the cell
+``chitwan_ipk``, so the chip loads the models of one mode in each timing
+run.
+
+The ``shift`` constraints hold ``scan_en`` at 1 by case analysis, which
+would leave the pin without an arc. The shift models are therefore written
+with ``scan_en`` released, and they give its setup and hold against every
+clock for the chip's own timing of the change between shift and capture.
+``test_mode`` stays at 1 in them.
 
 What the timing models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model writer leaves out every exception with ``-through`` or ``-to``.
 In this block those are the crossing bounds, which lie wholly inside and do
-not touch the port arcs, and the bounds on the six reset pins. We compared
-the SS model with the block's own timing of the same ports (run record
-"Hand-off views of rc-1"). By port class the models of ``rc-1`` give:
+not touch the port arcs, and the bounds on the six reset pins. ``make
+handoff-compare`` sets the arcs of a few ports of each model beside the
+block's own timing of the same ports, in both modes at SS, TT and FF (run
+``models-1`` on the layout of ``rc-1``, run record "Timing models of both
+modes"). By port class the models give:
 
 .. list-table::
    :header-rows: 1
@@ -445,42 +459,67 @@ the SS model with the block's own timing of the same ports (run record
      - The chip
    * - lane, ``seg_ready``, ring and scan inputs
      - setup and hold against their clock, equal to the block's own timing
-       with its 5% on-chip variation included
+       with its 5% on-chip variation included, to 0.01 ps at every corner
+       in both modes
      - may rely on them. It must not derate these checks again.
    * - segment, ring and scan outputs
-     - clock to output, early and late, without on-chip variation. Read
-       with the pin's own capacitance added to the load, as a timing tool
-       reads them, the four outputs compared equal the block's own figures
-       without variation to within 0.3 ps at SS.
+     - clock to output, early and late, without on-chip variation, and a
+       little pessimistic. Read with the pin's own capacitance added to
+       the load, as a timing tool reads them, the late arcs of all 306
+       outputs at SS lie 0 to 0.60 ps after the block's own figures
+       without variation and the early arcs 0 to 0.11 ps before them, at
+       the tables' own load points (run ``models-1-grid``). Between load
+       points the interpolation moves a figure, and with 2 fF outside the
+       late arcs range from 0.23 ps early to 0.58 ps late and the early
+       arcs lie up to 0.50 ps early (run ``models-1-all``).
      - must apply its own cell-delay derates to the block. With 5% late
-       and early they come within 0.3 ps of the block's own timing, the
-       late arc at most 0.1 ps short (``seg_valid`` falling).
+       and early the four outputs compared for ``rc-1`` came within 0.3 ps
+       of the block's own timing, the late arc at most 0.1 ps short
+       (``seg_valid`` falling).
    * - ``core_rst_n``, ``rx_rst_nN``, ``ring_rst_n``
      - setup and hold against every clock the reset reaches, with the
        receiving flops' clock latency, as if they were synchronous inputs.
        The release into a reset's own domain is a rising-edge arc only.
        The holds reach 176 ps at SS and 111 ps at FF, both from
-       ``core_rst_n`` into ``core_clk``.
+       ``core_rst_n`` into ``core_clk`` (``rc-1``). In the shift models the
+       synchronizer bypass also takes each reset to the data pins of the
+       scan flops, with both edges into its own domain and setup arcs of up
+       to 701 ps at SS (``models-1``).
      - must add ``set_false_path -hold`` to each reset pin and bound its own
        reset wiring with ``set_max_delay -ignore_clock_latency``, as the
        block does. The block bounds each reset pin only to its synchronizer
        stages, each to one period of its clock but at most 1204.58 ps, and
-       takes at most 86 ps to any of them at SS (``rx_rst_n3``).
-   * - ``scan_en``, ``test_mode``
-     - no arc, since ``func`` holds both at 0
-     - must hold both at 0 by case analysis in ``func``, and time ``shift``
-       flat from the netlist, the SPEF and the ``shift`` constraints. No
-       model holds the ``scan_en`` buffer tree or the reset bypass of
-       ``test_mode``.
+       takes at most 86 ps to any of them at SS (``rx_rst_n3``). In
+       ``shift`` it may cut the bypass arcs, which the block's own shift
+       constraints leave untimed because the scan flops load ``scan_in``
+       there.
+   * - ``scan_en``
+     - no arc in the functional models, which hold it at 0. In the shift
+       models setup and hold against all six clocks, through its buffer
+       tree to every scan flop: at SS up to 965 ps of setup (against
+       ``ring_clk``) and 180 ps of hold (against ``core_clk``), at FF up to
+       475 ps and 117 ps (``models-1``).
+     - must hold it at 0 by case analysis in ``func``. In ``shift`` it may
+       hold it at 1 as the block's constraints do, or time its changes
+       against the shift models' arcs.
+   * - ``test_mode``
+     - no arc in either mode, since each holds it constant
+     - must hold it at 0 in ``func`` and at 1 in ``shift``.
    * - clocks
-     - clock-tree arcs (insertion delay), shortest period and pulse width
+     - clock-tree arcs (insertion delay), shortest period and pulse width.
+       The shortest period counts the mode's setup uncertainty, so the
+       shift models give 882 ps for ``core_clk`` at SS against 789 ps in
+       the functional ones (``models-1``).
      - may balance its tree against the insertion delays
 
 The scan chains' own arcs (``scan_in`` setup and hold, ``scan_out`` clock
-to output) are in the functional models and hold in ``shift`` too, since the
-same flops and trees serve both modes. The ``core_clk`` chains need up to
+to output) are the same in both modes' models to 0.01 ps, since the same
+flops and trees serve both modes. The ``core_clk`` chains need up to
 115 ps of hold at ``scan_in`` at SS (88 ps at FF), because their first flops
-sit deep in the ``core_clk`` tree.
+sit deep in the ``core_clk`` tree. The ``scan_en`` holds against
+``core_clk`` have the same cause: at SS the nearest ``core_clk`` scan flop
+sees ``scan_en`` about 30 ps after the pin but its clock 199 ps after the
+``core_clk`` pin.
 
 A script or hand calculation that reads an output's table at the chip's load
 alone must add the pin's own capacitance first. The load axis starts at
