@@ -167,14 +167,24 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds &: $(PNR_DIR)/gds.sha
 		-rd black_boxes="$(MACROS)" 2>&1 | tee $(PNR_DIR)/logs/6_gds.log
 
 # Views for the top level: GDS, LEF abstract, netlist, the SDC of both
-# modes, and parasitics and a Liberty model at SS, TT and FF (one session
-# each), with the pin order read from the routed DEF
+# modes, and parasitics and Liberty models of both modes at SS, TT and FF
+# (one session each), with the pin order read from the routed DEF
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_ENV = DESIGN=$(DESIGN) PNR_THREADS=$(PNR_THREADS) HANDOFF_DB=$(PNR_DIR)/5_final.odb
+
+# Timing models by mode and corner: the functional ones keep the names of
+# release 1.0 (chitwan_ipk_ss), the shift ones name their mode
+# (chitwan_ipk_shift_ss). File and library have the same name.
+handoff_model = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2)
+HANDOFF_MODELS_func := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_model,func,$(corner)).lib)
+HANDOFF_MODELS_shift := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_model,shift,$(corner)).lib)
+
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
 	$(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN)_pins.csv \
 	$(HANDOFF_DIR)/$(DESIGN)_spares.csv \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef $(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_MODELS_$(mode)))
 
 handoff: $(HANDOFF_FILES) $(PNR_DIR)/images/6_final.png
 
@@ -222,28 +232,74 @@ $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(PNR_DIR)/5_final.odb $(HANDOFF_RC_RULES) flow
 		HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC_MODEL=$(HANDOFF_RC_MODEL_$*) HANDOFF_FILE=$@ \
 		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_spef.log
 
-# The functional mode's timing, from the SDC without input drivers
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(SDC_FILES) flow/handoff.tcl
-	@mkdir -p $(@D) $(PNR_DIR)/logs
-	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(SDC_FUNC) \
-		HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef HANDOFF_LIBRARY=$(DESIGN)_$* HANDOFF_FILE=$@ \
-		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$*_lib.log
+# Each mode's constraints. The shift SDC holds scan_en at 1, which would
+# leave the port without an arc, so the shift models release it and time
+# it as a switching input: the chip needs its setup and hold at the end of
+# shift. test_mode stays at 1 in shift and scan_en at 0 in func.
+HANDOFF_SDC_func = $(SDC_FUNC)
+HANDOFF_SDC_shift = $(SDC_SHIFT)
+HANDOFF_RELEASE_func =
+HANDOFF_RELEASE_shift = scan_en
 
-# A few ports' arcs in the SS model beside the block's own timing of the
-# same ports, with and without on-chip variation; the load is the SDC's
+# $(call handoff_liberty,MODE,CORNER): a timing model from the SDC without
+# input drivers, with the corner's libraries and SPEF alone
+define handoff_liberty
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=liberty HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" HANDOFF_SDC=$(HANDOFF_SDC_$(1)) \
+		HANDOFF_RELEASE="$(HANDOFF_RELEASE_$(1))" HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+		HANDOFF_LIBRARY=$(call handoff_model,$(1),$(2)) HANDOFF_FILE=$@ \
+		$(PNR_CMD) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/logs/handoff_$(1)_$(2)_lib.log
+endef
+
+$(HANDOFF_MODELS_func): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
+		$(SDC_FILES) flow/handoff.tcl
+	$(call handoff_liberty,func,$*)
+
+$(HANDOFF_MODELS_shift): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(PNR_DIR)/5_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef \
+		$(SDC_FILES) flow/handoff.tcl
+	$(call handoff_liberty,shift,$*)
+
+# Each model's arcs of a few ports beside the block's own timing of the
+# same ports, in a session per mode and corner, with the SDC's 2 fF on each
+# output. Reset pins cannot be listed, because the block bounds them with
+# max_delay and no clock. Input checks must equal the block's with on-chip
+# variation. Clock to output is set against the block without it. The
+# model writer puts late arcs a little later and early arcs a little
+# earlier than the block, and reading between its load points moves a
+# figure either way, so an output arc may be pessimistic by a picosecond
+# but optimistic by 0.3 ps only.
 .PHONY: handoff-compare
 HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
-HANDOFF_COMPARE_PORTS ?= rx_data0[0] seg_ready ring_in_valid scan_in[0] core_rst_n \
+HANDOFF_COMPARE_PORTS_func ?= rx_data0[0] seg_ready ring_in_valid scan_in[0] \
 	seg_valid seg_data[0] ring_out_valid scan_out[0]
+HANDOFF_COMPARE_PORTS_shift ?= scan_en scan_in[0] scan_in[11] scan_in[15] \
+	scan_out[0] scan_out[11] scan_out[15]
 HANDOFF_COMPARE_LOAD ?= 2
-HANDOFF_COMPARE_ENV = PORT_LIBS="$(SS_LIBS)" PORT_DB=$(PNR_DIR)/5_final.odb PORT_SDC=$(SDC_FUNC) \
-	PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef PORT_NAMES="$(HANDOFF_COMPARE_PORTS)"
+HANDOFF_COMPARE_INPUT_TOLERANCE ?= 0.01
+HANDOFF_COMPARE_OUTPUT_TOLERANCE ?= 0.3
+HANDOFF_COMPARE_OUTPUT_PESSIMISM ?= 1
+HANDOFF_COMPARE_INPUTS = $(PNR_DIR)/5_final.odb $(SDC_FILES) scripts/liberty_arcs.py scripts/port_timing.tcl
 
-handoff-compare: $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss.spef scripts/liberty_arcs.py scripts/port_timing.tcl
-	@mkdir -p $(HANDOFF_COMPARE_DIR)
-	$(PYTHON) scripts/liberty_arcs.py $< --load $(HANDOFF_COMPARE_LOAD) --pins $(HANDOFF_COMPARE_PORTS) \
-		--out $(HANDOFF_COMPARE_DIR)/model_ss.csv
-	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss.csv \
-		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss.log
-	$(HANDOFF_COMPARE_ENV) PORT_REPORT=$(HANDOFF_COMPARE_DIR)/block_ss_no_derate.csv PORT_NO_DERATE=1 \
-		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(HANDOFF_COMPARE_DIR)/block_ss_no_derate.log
+handoff-compare: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE_DIR)/$(mode)_$(corner).csv))
+
+# $(call handoff_compare,MODE,CORNER): the block's arcs, then the model's
+# read at the same ports and the two side by side in the target
+define handoff_compare
+	@mkdir -p $(@D)
+	PORT_LIBS="$(HANDOFF_LIBS_$(2))" PORT_DB=$(PNR_DIR)/5_final.odb PORT_SDC=$(HANDOFF_SDC_$(1)) \
+		PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef PORT_LOAD=$(HANDOFF_COMPARE_LOAD) \
+		PORT_RELEASE="$(HANDOFF_RELEASE_$(1))" \
+		PORT_NAMES="$(HANDOFF_COMPARE_PORTS_$(1))" PORT_REPORT=$(@D)/block_$(1)_$(2).csv \
+		$(PNR_CMD) scripts/port_timing.tcl 2>&1 | tee $(@D)/block_$(1)_$(2).log
+	$(PYTHON) scripts/liberty_arcs.py $< --load $(HANDOFF_COMPARE_LOAD) \
+		--pins $(foreach port,$(HANDOFF_COMPARE_PORTS_$(1)),'$(port)') --out $(@D)/model_$(1)_$(2).csv \
+		--against $(@D)/block_$(1)_$(2).csv --report $@ \
+		--input-tolerance $(HANDOFF_COMPARE_INPUT_TOLERANCE) --output-tolerance $(HANDOFF_COMPARE_OUTPUT_TOLERANCE) \
+		--output-pessimism $(HANDOFF_COMPARE_OUTPUT_PESSIMISM)
+endef
+
+$(HANDOFF_COMPARE_DIR)/func_%.csv: $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_COMPARE_INPUTS)
+	$(call handoff_compare,func,$*)
+
+$(HANDOFF_COMPARE_DIR)/shift_%.csv: $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_COMPARE_INPUTS)
+	$(call handoff_compare,shift,$*)

@@ -30,3 +30,8 @@ tb-bench-base,signoff bench,32,,,,,,,,runs/17_testbench_invalid_entry.rst
 tb-bench,signoff bench,32,,,,,,,,runs/17_testbench_invalid_entry.rst
 tb-mut,signoff bench coverage mutants,32,,,,,,,,runs/17_testbench_invalid_entry.rst
 tb-rowmut,rtl simulation,32,,,,,,,,runs/17_testbench_invalid_entry.rst
+models-1,hand-off models,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-all,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-grid,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-probe,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_models.rst
+models-1-cell,model writer check,,,,,,,,,runs/16_handoff_models.rst
