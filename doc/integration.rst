@@ -7,14 +7,17 @@ its west edge and delivers segments to the packet buffer on its east edge.
 The behaviour at its ports is defined in the interface specification, and
 its sizes and budgets in the specification.
 
-Figures of the layout and of the hand-off views come from the build
-``rc-1``, the layout of commit 64ae912 (final DEF sha256 prefix
-a3eaf2253f691440) and its views from ``make handoff`` (run record "Hand-off
-views of rc-1"). It holds 40,258 standard cells. Sign-off figures name their
-run. Release 1.0 (commit 1f34ee1) rebuilt this layout from a clean
-checkout with the same final DEF, and its whole sign-off (run
-``release-1.0``) passed every check, so every figure here holds for the
-release.
+Release 1.1 adds 60 groups of spare cells and holds every SRAM input 30 ps
+beyond its views' hold. Its floorplan, pins, power grid, macro places and
+scan chains are byte for byte those of build ``rc-1``, the layout of
+release 1.0 (commit 64ae912, final DEF sha256 prefix a3eaf2253f691440,
+40,258 standard cells). Figures of those parts name ``rc-1`` and hold for
+both releases. Timing figures that name ``rc-1`` or ``models-1`` were
+measured on the release 1.0 layout and not again on release 1.1's, whose
+added hold buffers and spare flops move them. Sign-off figures name their
+run: ``release-1.1`` for
+release 1.1, whose layout holds 42,316 standard cells, 1,020 of them
+spares.
 
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
@@ -326,6 +329,24 @@ scan port leaves a fifth of its chain clock's period to the chip, in
 ``func`` and in ``shift``, as the specification (section Ports and budgets)
 tabulates.
 
+Spare cells
+-----------
+
+From release 1.1 the block holds 60 groups of spare cells for metal-only
+fixes, 1,020 cells in all (the specification, section Spare cells). Every
+spare is named ``spare_NN_KIND``, for example ``spare_12_nand20`` or
+``spare_12_dff1``, and is fixed in place and dont_touch. Its inputs are tied
+to the group's own ``TIELOx1`` through the net ``spare_NN_low``, and its
+outputs are open. The two flops of each group are clocked by ``core_clk``
+through the tree and are on no scan chain.
+
+``make handoff`` writes ``chitwan_ipk_spares.csv`` with one row for each
+spare: instance, group, master, place, orientation and what each pin is
+tied to. An ECO uses a spare by cutting its inputs from the tie net and
+wiring them and its output on metal. It then reroutes and re-extracts the
+changed nets and times the block again. The timing models and the SPEF hold
+the spares as they are, with open outputs, so they add no arc.
+
 Power and routing over the block
 --------------------------------
 
@@ -348,8 +369,8 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
 
 The specification limits the block's static IR drop to 3% per rail from
 those pins. The block uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44% and
-40% of the limit) at 31.98 mW on the workload at TT, with the macros at the
-estimated 1.8 mW each (run ``release-1.0``). The drop of the chip's own grid
+40% of the limit) at 32.47 mW on the workload at TT, with the macros at the
+estimated 1.8 mW each (run ``release-1.1``). The drop of the chip's own grid
 up to the pins adds to that and must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block
@@ -515,9 +536,8 @@ modes"). By port class the models give:
 The scan chains' own arcs (``scan_in`` setup and hold, ``scan_out`` clock
 to output) are the same in both modes' models to 0.01 ps, since the same
 flops and trees serve both modes. In the models of ``models-1`` the
-``core_clk`` chains need up to
-115 ps of hold at ``scan_in`` at SS (88 ps at FF), because their first flops
-sit deep in the ``core_clk`` tree. The ``scan_en`` holds against
+``core_clk`` chains need up to 115 ps of hold at ``scan_in`` at SS (88 ps
+at FF), because their first flops sit deep in the ``core_clk`` tree. The ``scan_en`` holds against
 ``core_clk`` have the same cause: at SS the nearest ``core_clk`` scan flop
 sees ``scan_en`` about 30 ps after the pin but its clock 199 ps after the
 ``core_clk`` pin.

@@ -15,63 +15,67 @@ the north edge, and the five channel-state macros stand on the south edge.
 The three darker vertical bands are left free on M7 for a top-level bus.
 The picture is generated from the routed DEF by `scripts/layout_image.tcl`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1f34ee1. From a clean checkout of that commit,
-`make signoff SIGNOFF_ARGS=--record` rebuilt synthesis through GDS and the
-hand-off views and ran the whole sign-off in both modes at SS, TT and FF
-with extracted parasitics and 5% OCV: run `release-1.0` ended **SIGNOFF
-PASS** with 29 checks passed and none failed, and the project's own checks
-(`make checks`) passed in the same command. `make handoff` then found every
-view up to date. `runs/13_release_1_0.rst` holds the report excerpt.
+Release 1.1 makes the layout ready for metal-only fixes and closes the open
+items of the 1.0 hand-off. The RTL, the constraints, the outline, the M7
+bands and the pin order are those of release 1.0.
+
+- 60 groups of spare cells (1,020 cells, 1.86% of the cell area) stand on a
+  20 um grid over the logic and a 14 um grid over the packer and the
+  channel-state loop, named `spare_NN_*`, tied off, fixed and dont_touch
+  (the specification, section Spare cells; `runs/14_spare_cells.rst`).
+  `make handoff` writes a table of them.
+- Every SRAM input keeps 30 ps of hold slack at FF beyond what the macro
+  views ask, and `make checks` holds the layout to it
+  (`runs/15_macro_hold_margin.rst`).
+- Timing models of the shift mode at SS, TT and FF, and every model
+  compared with the block's own timing (`runs/16_handoff_models.rst`).
+- The testbench checks each group's invalid calendar row against foreign
+  writes (`runs/17_testbench_invalid_entry.rst`).
+- Figures in the documents that dated from the trial are corrected or name
+  their run.
+
+The figures below come from run `record-1.1`, `make signoff
+SIGNOFF_ARGS=--record` on commit fd6287d: **SIGNOFF PASS** with 29 checks
+passed and none failed, and the project's own checks passed.
+
+Release 1.0 stays buildable from its tag: `git checkout v1.0`, then
+`make signoff` with an empty build folder rebuilds it and signs it off
+(run `release-1.0`, `runs/13_release_1_0.rst`).
 
 ## Targets and results
 
-Every figure comes from the release build of commit 1f34ee1: the sign-off
-run `release-1.0` and the own checks of the same `make signoff`, unless
-the last column names another run.
+Every figure comes from run `record-1.1` and the own checks of the same
+`make signoff`, unless the last column names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +110.5 ps (func SS), +383.3 ps (shift SS); hold +12.5 ps (FF), +37.8 ps (SS) | release-1.0 |
-| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | release-1.0 |
-| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | release-1.0, bench `workload`, `directed` |
-| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | release-1.0, bench `workload`, `lock` |
+| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +95.3 ps (func SS), +388.0 ps (shift SS); hold +4.1 ps (FF), +29.6 ps (SS) | record-1.1 |
+| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | record-1.1 |
+| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | record-1.1, bench `workload`, `directed` |
+| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | record-1.1, bench `workload`, `lock` |
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
-| Clock skew | at most 80 ps in every domain | 30.6 ps core_clk, at most 19.9 ps rx_clkN, 0.6 ps ring_clk (SS); 21.2 ps core_clk at FF | release-1.0 (own checks) |
-| Insertion delay | at most 350 ps in every domain | 210.2 ps core_clk, at most 101.0 ps rx_clkN, 63.1 ps ring_clk (SS) | release-1.0 (own checks) |
-| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 21.6 ps, delay at most 141.6 ps, all eight buses (SS) | release-1.0 (own checks) |
-| SLVT share | at most 32% of cells | 2.03% of 40,258 cells | release-1.0 (own checks) |
-| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 46.00% at the floorplan, 48.21% routed | release-1.0 |
-| Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | release-1.0 (own checks), `runs/11_handoff_rc1.rst` |
-| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | release-1.0 (own checks) |
-| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 31.98 mW | release-1.0 |
-| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 36,169 synthesized cells (buffers and ties aside); 40,258 placed standard cells (6,885.8 um2) and nine macros | release-1.0 |
-| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,648 timed endpoints | release-1.0, `runs/07_exceptions.rst` |
-| RTL comparison | final netlist equal to the RTL | all 11,177 registers proved, no entry left out | release-1.0, `runs/10_rtl_comparison.rst` |
-| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | release-1.0 |
-| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | release-1.0 |
+| Clock skew | at most 80 ps in every domain | 34.0 ps core_clk, at most 20.0 ps rx_clkN, 0.6 ps ring_clk (SS); 20.7 ps core_clk at FF | record-1.1 (own checks) |
+| Insertion delay | at most 350 ps in every domain | 213.8 ps core_clk, at most 101.5 ps rx_clkN, 62.0 ps ring_clk (SS) | record-1.1 (own checks) |
+| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 21.1 ps, delay at most 141.7 ps, all eight buses (SS) | record-1.1 (own checks) |
+| SLVT share | at most 32% of cells | 2.17% of 41,296 cells, spares not counted | record-1.1 (own checks) |
+| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 46.00% at the floorplan, 49.30% routed (48.63% without the spares) | record-1.1 |
+| Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | record-1.1 (own checks), `runs/11_handoff_rc1.rst` |
+| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | record-1.1 (own checks) |
+| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 32.47 mW | record-1.1 |
+| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 36,169 synthesized cells (buffers and ties aside); 41,296 placed standard cells of the design and 1,020 spare cells (7,087.0 um2 in all, 123.3 um2 of it spares) and nine macros | record-1.1 |
+| Spare cells | about 1.5% to 2% of the cell area, over the logic | 60 groups, 1.86% of the other cells' area at placement; 99% of the cells within 17.2 um of a group, all within 28.9 um | record-1.1 (own checks) |
+| SRAM input hold | 30 ps beyond the views' hold at FF (the macro notes) | at least +40.2 ps at every timed input | record-1.1 (own checks) |
+| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,648 timed endpoints | record-1.1, `runs/07_exceptions.rst` |
+| RTL comparison | final netlist equal to the RTL | all 11,177 registers proved, no entry left out; the 120 spare flops drive nothing and are not among them | record-1.1, `runs/10_rtl_comparison.rst` |
+| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | record-1.1 |
+| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | record-1.1 |
 
 ## Status
 
-Release 1.0 is signed off (run `release-1.0`, commit 1f34ee1), and
-`signoff/pending` is empty. What was closed in this round:
-
-- The revised locked limits are copied (42,000 planned cells, a die of at
-  most 19,600 um2), and the floorplan takes the outline of the RTL freeze as
-  fixed figures.
-- The RTL comparison passes without the `[[retimed]]` entry. The only RTL
-  change after the freeze (commit ef381f6) declares the calendar's valid bits as packed
-  vectors, with no change in behaviour (`runs/10_rtl_comparison.rst`).
-- Every drawn mutant is caught, and the throughput measure can no longer
-  exceed what the lanes supply (`runs/12_testbench_mutants.rst`).
-- Hold buffers fell from 3,102 to 1,286 once the scan chains keep the flops
-  of each clock gate together (`runs/08_hold_repair.rst`).
-- The reset exceptions end at the synchronizer stages, and each mode has
-  its own scan port budgets (`runs/07_exceptions.rst`).
-- The pin order is fixed, and `make handoff` writes the views at each corner
-  in a session of its own, the SPEF per corner and the pin order
-  (`runs/09_handoff_views.rst`, `runs/11_handoff_rc1.rst`).
+Release 1.1 is signed off (run `record-1.1`), and `signoff/pending` is
+empty.
 
 Open, and not judged by the sign-off:
 
@@ -79,12 +83,20 @@ Open, and not judged by the sign-off:
   drop around them) is an estimate, since the views are scaled from the
   kit's fakeram7 figures. The GDS holds the macros as black boxes, and the
   integrator must supply their layouts.
-- Hold at FF is +12.5 ps, set by the 50 ps of hold that the macro views ask
-  at the SRAM inputs.
-- The timing models are written for the functional mode only, and only the
-  SS model was compared with the block's own timing. The reset pins' bounds
-  are not in the models, and the chip must add them
-  (`doc/integration.rst`).
+- The worst hold is +4.1 ps at FF, at `scan_in[0]`. The flow's own timing
+  reads that path 8 ps better than the sign-off, because the register that
+  stands for the mean clock arrival at the port registers differs between
+  them (`runs/14_spare_cells.rst`).
+- The lane and ring domains have no spare flop on their own clocks. A fix
+  there must move a spare flop's clock pin onto that clock's tree.
+- The SRAM input hold margin rests on the estimated views alone.
+- The reset pins' bounds are not in the timing models, and the chip must
+  add them (`doc/integration.rst`). The timing figures in the integration
+  notes that name `rc-1` or `models-1` were measured on the release 1.0
+  layout.
+- The testbench's check of the invalid calendar rows is certain only for a
+  row that takes the writes of every other row of its group, or of the row
+  written after it (`runs/17_testbench_invalid_entry.rst`).
 - The sign-off's DRC deck covers 44 of the die's 216 windows.
 
 ## Layout of the repository
@@ -115,10 +127,10 @@ to a folder of your choice (we keep it under `/var/cache`).
 | `make ci` | the test command: the sign-off's source checks and mutants, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
 | `make signoff` | the whole sign-off and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization and pin sides, scan shift, four-state run |
+| `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold buffers of the tree and routing stages by path class |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, SDC for both modes and the pin order in `build/handoff/` |
-| `make handoff-compare` | a few port arcs of the SS model beside the block's own timing of the same ports |
+| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table in `build/handoff/` |
+| `make handoff-compare` | port arcs of every model beside the block's own timing of the same ports, per mode and corner |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
 
 A stage reruns when the content of its inputs changes, not their dates.
