@@ -370,7 +370,7 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
 The specification limits the block's static IR drop to 3% per rail from
 those pins. The block uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44% and
 40% of the limit) at 32.47 mW on the workload at TT, with the macros at the
-estimated 1.8 mW each (run ``release-1.1``). The drop of the chip's own grid
+estimated 1.8 mW each (run ``record-1.1``). The drop of the chip's own grid
 up to the pins adds to that and must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block

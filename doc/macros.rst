@@ -169,7 +169,7 @@ inputs*).
    Run                    Worst (ps)   Under 30 ps  Inputs timed
    =====================  ===========  ===========  ================
    ``release-1.0``        11.4         509          651
-   ``release-1.1``        40.2         0            651
+   ``record-1.1``         40.2         0            651
    =====================  ===========  ===========  ================
 
 Both rows come from ``make checks-macro-hold`` on the routed layout with

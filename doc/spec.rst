@@ -3,10 +3,11 @@ Chitwan-IPK specification
 
 ``chitwan_ipk`` takes the four SERDES lanes of one 200G lane group and packs
 the bytes of up to 64 channels into 32-byte segments for the packet buffer.
-It is one flat block in ASAP7 with a 1.125 GHz core clock, 40,258 placed
-standard cells (run ``release-1.0``) and nine SRAM macros. Data flows from
-west to east. The lanes enter on the west edge, segments leave on the east
-edge, and the ring and the core clock come in on the north edge.
+It is one flat block in ASAP7 with a 1.125 GHz core clock, 42,316 placed
+standard cells, 1,020 of them spares (run ``record-1.1``), and nine SRAM
+macros. Data flows from west to east. The lanes enter on the west edge,
+segments leave on the east edge, and the ring and the core clock come in on
+the north edge.
 
 The behaviour at the ports and at the ring registers is defined in the
 interface specification and is not repeated here. This document covers how
@@ -677,7 +678,7 @@ or pin channel, grown by half a group, moves to the nearest edge of it
 within half a pitch, or is dropped. A point whose window holds less than 5%
 logic is dropped, which leaves out the empty north-east corner.
 
-In run ``release-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
+In run ``record-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
 1.86% of the other cells' area, within the usual 1.5% to 2%. 99% of the
 other cells lie within 17.0 um of a group and every one within 28.9 um.
 The floorplan check holds a layout to a complete mix in every group, the
