@@ -37,3 +37,4 @@ models-1-probe,hand-off model comparison,32,,,,,,40258,6886,runs/16_handoff_mode
 models-1-cell,model writer check,,,,,,,,,runs/16_handoff_models.rst
 spare-1,signoff slack electrical clocks structure equiv rtl crossings placement routing,32,+95.3,0,+4.1,0,0,42316,7087,runs/14_spare_cells.rst
 record-1.1,signoff all --record,32,+95.3,0,+4.1,0,0,42316,7087,runs/14_spare_cells.rst
+release-1.1,signoff all --release,32,+95.3,0,+4.1,0,0,42316,7087,runs/18_release_1_1.rst

@@ -36,46 +36,55 @@ bands and the pin order are those of release 1.0.
 - Figures in the documents that dated from the trial are corrected or name
   their run.
 
-The figures below come from run `record-1.1`, `make signoff
-SIGNOFF_ARGS=--record` on commit fd6287d: **SIGNOFF PASS** with 29 checks
-passed and none failed, and the project's own checks passed.
+Release 1.1 is commit ee6fc8f (tag `v1.1`). From a clean checkout of that
+commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+rebuilt synthesis through GDS and every hand-off view and ran the whole
+sign-off with the release bars: run `release-1.1` ended **SIGNOFF PASS**
+with 30 checks passed and none failed, nothing open, and the project's own
+checks passed in the same command. `make handoff-compare` matched every
+model with the block. `runs/18_release_1_1.rst` holds the report excerpt.
+Run `record-1.1` renewed `runs/signoff.csv` before it with the same
+figures.
 
-Release 1.0 stays buildable from its tag: `git checkout v1.0`, then
-`make signoff` with an empty build folder rebuilds it and signs it off
-(run `release-1.0`, `runs/13_release_1_0.rst`).
+Release 1.0 stays buildable from its tag `v1.0`, commit 1f34ee1: `git
+checkout 1f34ee1`, then `make signoff` with an empty build folder rebuilds
+it and signs it off (run `release-1.0`, `runs/13_release_1_0.rst`). A clean
+checkout of it gave its routed DEF again byte for byte
+(`runs/18_release_1_1.rst`).
 
 ## Targets and results
 
-Every figure comes from run `record-1.1` and the own checks of the same
-`make signoff`, unless the last column names another run.
+Every figure comes from run `release-1.1` and the own checks of the same
+`make signoff`, unless the last column names another run. Run `record-1.1`
+gave the same figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +95.3 ps (func SS), +388.0 ps (shift SS); hold +4.1 ps (FF), +29.6 ps (SS) | record-1.1 |
-| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | record-1.1 |
-| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | record-1.1, bench `workload`, `directed` |
-| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | record-1.1, bench `workload`, `lock` |
+| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +95.3 ps (func SS), +388.0 ps (shift SS); hold +4.1 ps (FF), +29.6 ps (SS) | release-1.1 |
+| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | release-1.1 |
+| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | release-1.1, bench `workload`, `directed` |
+| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | release-1.1, bench `workload`, `lock` |
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
-| Clock skew | at most 80 ps in every domain | 34.0 ps core_clk, at most 20.0 ps rx_clkN, 0.6 ps ring_clk (SS); 20.7 ps core_clk at FF | record-1.1 (own checks) |
-| Insertion delay | at most 350 ps in every domain | 213.8 ps core_clk, at most 101.5 ps rx_clkN, 62.0 ps ring_clk (SS) | record-1.1 (own checks) |
-| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 21.1 ps, delay at most 141.7 ps, all eight buses (SS) | record-1.1 (own checks) |
-| SLVT share | at most 32% of cells | 2.17% of 41,296 cells, spares not counted | record-1.1 (own checks) |
-| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 46.00% at the floorplan, 49.30% routed (48.63% without the spares) | record-1.1 |
-| Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | record-1.1 (own checks), `runs/11_handoff_rc1.rst` |
-| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | record-1.1 (own checks) |
-| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 32.47 mW | record-1.1 |
-| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 36,169 synthesized cells (buffers and ties aside); 41,296 placed standard cells of the design and 1,020 spare cells (7,087.0 um2 in all, 123.3 um2 of it spares) and nine macros | record-1.1 |
-| Spare cells | about 1.5% to 2% of the cell area, over the logic | 60 groups, 1.86% of the other cells' area at placement; 99% of the cells within 17.2 um of a group, all within 28.9 um | record-1.1 (own checks) |
-| SRAM input hold | 30 ps beyond the views' hold at FF (the macro notes) | at least +40.2 ps at every timed input | record-1.1 (own checks) |
-| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,648 timed endpoints | record-1.1, `runs/07_exceptions.rst` |
-| RTL comparison | final netlist equal to the RTL | all 11,177 registers proved, no entry left out; the 120 spare flops drive nothing and are not among them | record-1.1, `runs/10_rtl_comparison.rst` |
-| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | record-1.1 |
-| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | record-1.1 |
+| Clock skew | at most 80 ps in every domain | 34.0 ps core_clk, at most 20.0 ps rx_clkN, 0.6 ps ring_clk (SS); 20.7 ps core_clk at FF | release-1.1 (own checks) |
+| Insertion delay | at most 350 ps in every domain | 213.8 ps core_clk, at most 101.5 ps rx_clkN, 62.0 ps ring_clk (SS) | release-1.1 (own checks) |
+| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 21.1 ps, delay at most 141.7 ps, all eight buses (SS) | release-1.1 (own checks) |
+| SLVT share | at most 32% of cells | 2.17% of 41,296 cells, spares not counted | release-1.1 (own checks) |
+| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 46.00% at the floorplan, 49.30% routed (48.63% without the spares) | release-1.1 |
+| Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | release-1.1 (own checks), `runs/11_handoff_rc1.rst` |
+| M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | release-1.1 (own checks) |
+| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 32.47 mW | release-1.1 |
+| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 36,169 synthesized cells (buffers and ties aside); 41,296 placed standard cells of the design and 1,020 spare cells (7,087.0 um2 in all, 123.3 um2 of it spares) and nine macros | release-1.1 |
+| Spare cells | about 1.5% to 2% of the cell area, over the logic | 60 groups, 1.86% of the other cells' area at placement; 99% of the cells within 17.2 um of a group, all within 28.9 um | release-1.1 (own checks) |
+| SRAM input hold | 30 ps beyond the views' hold at FF (the macro notes) | at least +40.2 ps at every timed input | release-1.1 (own checks) |
+| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,648 timed endpoints | release-1.1, `runs/07_exceptions.rst` |
+| RTL comparison | final netlist equal to the RTL | all 11,177 registers proved, no entry left out; the 120 spare flops drive nothing and are not among them | release-1.1, `runs/10_rtl_comparison.rst` |
+| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 and 20 of 20 | release-1.1 |
+| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | release-1.1 |
 
 ## Status
 
-Release 1.1 is signed off (run `record-1.1`), and `signoff/pending` is
-empty.
+Release 1.1 is signed off (run `release-1.1`, commit ee6fc8f), and
+`signoff/pending` is empty.
 
 Open, and not judged by the sign-off:
 
