@@ -679,8 +679,9 @@ within half a pitch, or is dropped. A point whose window holds less than 5%
 logic is dropped, which leaves out the empty north-east corner.
 
 In run ``record-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
-1.86% of the other cells' area, within the usual 1.5% to 2%. 99% of the
-other cells lie within 17.0 um of a group and every one within 28.9 um.
+1.86% of the other cells' area at placement, within the usual 1.5% to 2%.
+After routing, 99% of the other cells lie within 17.2 um of a group and
+every one within 28.9 um.
 The floorplan check holds a layout to a complete mix in every group, the
 ties, the keep-outs, 1.5% to 2.5% of the area, 20 um for 99% of the cells
 and 30 um for all.
