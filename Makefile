@@ -193,5 +193,6 @@ FLOW_MK   ?= flow/flow.mk
 FLOW_LAST ?= place
 include $(FLOW_MK)
 include scripts/checks.mk
+include eco/eco.mk
 
 all: synth $(FLOW_LAST)

@@ -398,8 +398,13 @@ Registers
 
 Reads of a write-only address return 0 with no error. Reads and writes of
 an address outside this table get an error response, and a read's data is
-then 0. Counters are 16 bits,
-wrap, and are cleared by the core reset:
+then 0. Counters are 16 bits and are cleared by the core reset. From
+release 1.2 a counter saturates: it stops at 0xFFFF, and an event that finds
+it at 0xFFFF leaves it at 0xFFFF. The events themselves are unchanged, so a
+rejected write still sets status bit 2 while counter 3 stands at 0xFFFF, and
+a read of the low byte still copies the high byte into the holding register.
+Release 1.1 and the databases before it wrap to 0 instead (see the
+specification, section Releases):
 
 .. list-table::
    :header-rows: 1

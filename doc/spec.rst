@@ -709,3 +709,24 @@ are:
      - at least 212.0 Gb/s
    * - SLVT cells
      - at most 32% of cells
+
+Releases
+--------
+
+Release 1.1 is the layout that the masks are made from. Release 1.2 changes
+one function after masks, on every instance, as a metal-only ECO on the
+release 1.1 layout with its spare cells: the four ring counters (see the
+interface notes, section Registers) saturate at 0xFFFF instead of wrapping
+to 0. An event that finds a counter at 0xFFFF leaves it there. Nothing else
+changes: the core reset clears the counters, a read of a counter's low byte
+copies its high byte into the holding register, and every rejected write
+sets the rejected-write flag, also while counter 3 stands at 0xFFFF.
+
+The RTL in ``rtl/`` stays that of release 1.1, so that the release 1.1
+database still rebuilds from it. The change is a patch in ``eco/``, which
+the build applies to a copy of the RTL, the reference model and the
+testbench. The ECO gates each counter's increment with a detector of the
+counter's all-ones state, built from spare cells and from a partial
+all-ones term that the counter's own incrementer already computes where it
+has one. The event itself is not gated, since the rejected-write flag reads
+it too.
