@@ -17,7 +17,7 @@ gds = "build/eco1/pnr/6_final.gds"
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 is made from the release 1.1 base masks"
 
 [[goal]]
