@@ -1,6 +1,7 @@
 # Floorplan and scan targets of chitwan_ipk, held against a DEF and the flow settings
 # Run in openroad with CHECK_STAGE (floorplan or place), CHECK_DEF,
-# CHECK_SETTINGS, CHECK_CHAINS (place only), TECH_LEF, CELL_LEFS, MACRO_LEFS.
+# CHECK_SETTINGS, CHECK_CHAINS (place only), TECH_LEF, CELL_LEFS, MACRO_LEFS,
+# and after an ECO CHECK_SPARES_USED (place only).
 
 # Targets
 set target_utilization 46.0
@@ -121,6 +122,51 @@ proc net_source {net} {
 
 proc overlaps {box left right} {
     return [expr {[$box xMax] > $left && [$box xMin] < $right}]
+}
+
+# Fields of one CSV line; a quoted field may hold commas and doubled quotes
+proc csv_fields {line} {
+    set fields {}
+    set field ""
+    set quoted 0
+    set closed 0
+    for {set index 0} {$index < [string length $line]} {incr index} {
+        set char [string index $line $index]
+        if {$quoted} {
+            if {$char ne "\""} {
+                append field $char
+            } elseif {[string index $line [expr {$index + 1}]] eq "\""} {
+                append field "\""
+                incr index
+            } else {
+                set quoted 0
+                set closed 1
+            }
+        } elseif {$char eq ","} {
+            lappend fields $field
+            set field ""
+            set closed 0
+        } elseif {$closed} {
+            error "text after a closing quote"
+        } elseif {$char eq "\""} {
+            if {$field ne ""} {
+                error "a quote inside an unquoted field"
+            }
+            set quoted 1
+        } else {
+            append field $char
+        }
+    }
+    if {$quoted} {
+        error "an unclosed quote"
+    }
+    lappend fields $field
+    return $fields
+}
+
+# The database escapes brackets in names, a table may not
+proc plain_name {name} {
+    return [string map {"\\\[" "\[" "\\\]" "\]"} $name]
 }
 
 set status [catch {
@@ -700,7 +746,71 @@ set status [catch {
     # Spare cells
     # Complete groups, each tight and out of the macro keep-outs, tied to
     # its own tie-low cell, outputs open, flops on core_clk and in no chain,
-    # fixed in place, and near enough to every other cell
+    # fixed in place, and near enough to every other cell. A spare that an
+    # ECO lists in CHECK_SPARES_USED must instead have exactly the listed
+    # connections and drive something from every output.
+    set spares_used [dict create]
+    set used_source "no table of used spares"
+    if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+        set table $::env(CHECK_SPARES_USED)
+        set used_source "used as $table lists"
+        if {$stage ne "place"} {
+            error "CHECK_SPARES_USED is read at the place stage only"
+        }
+        if {![file readable $table]} {
+            error "cannot read the table of used spares $table"
+        }
+        set handle [open $table]
+        set lines [split [read -nonewline $handle] "\n"]
+        close $handle
+        if {[string trimright [lindex $lines 0] "\r"] ne "instance,master,use,pins"} {
+            error "$table does not begin with the header instance,master,use,pins"
+        }
+        set row 1
+        foreach line [lrange $lines 1 end] {
+            incr row
+            set line [string trimright $line "\r"]
+            if {[catch {csv_fields $line} fields]} {
+                fail "row $row of the used spares is unreadable ($fields): $line"
+                continue
+            }
+            if {[llength $fields] != 4} {
+                fail "row $row of the used spares has [llength $fields] fields, not 4: $line"
+                continue
+            }
+            lassign $fields name master use pin_text
+            if {$name eq "" || $master eq "" || [string trim $use] eq ""} {
+                fail "row $row of the used spares lacks an instance, master or use: $line"
+                continue
+            }
+            if {[dict exists $spares_used $name]} {
+                fail "the used spares list $name twice (row $row)"
+                continue
+            }
+            set pins [dict create]
+            set readable 1
+            foreach token [regexp -all -inline {\S+} $pin_text] {
+                if {![regexp {^([^=]+)=([^=]+)$} $token -> pin net]} {
+                    fail "row $row of the used spares holds $token, not PIN=NET"
+                    set readable 0
+                } elseif {[dict exists $pins $pin]} {
+                    fail "row $row of the used spares gives $pin twice"
+                    set readable 0
+                } else {
+                    dict set pins $pin $net
+                }
+            }
+            if {[dict size $pins] == 0} {
+                fail "row $row of the used spares gives no pins"
+                set readable 0
+            }
+            if {$readable} {
+                dict set spares_used $name [dict create master $master pins $pins row $row]
+            }
+        }
+    }
+    set used_cells 0
+
     set spare_groups [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -791,6 +901,53 @@ set status [catch {
                 if {[dict exists $chained $name]} {
                     fail "spare $name is in scan chain [dict get $chained $name]"
                 }
+                if {[dict exists $spares_used $name]} {
+                    incr used_cells
+                    set entry [dict get $spares_used $name]
+                    set master [[$inst getMaster] getName]
+                    regsub {_ASAP7_75t_.*$} $master {} cell
+                    if {[dict get $entry master] ni [list $master $cell]} {
+                        fail "used spare $name is a $master, not [dict get $entry master] as the table gives"
+                    }
+                    set listed [dict get $entry pins]
+                    foreach iterm [$inst getITerms] {
+                        set mterm [$iterm getMTerm]
+                        set pin [$mterm getName]
+                        set net [$iterm getNet]
+                        if {[$mterm getSigType] in {POWER GROUND}} {
+                            continue
+                        }
+                        if {![dict exists $listed $pin]} {
+                            fail "the table gives no net for $pin of used spare $name"
+                            continue
+                        }
+                        set wanted [dict get $listed $pin]
+                        dict unset listed $pin
+                        if {$net eq "NULL"} {
+                            fail "used spare $name/$pin is open, not on $wanted"
+                            continue
+                        }
+                        if {[plain_name [$net getName]] ne [plain_name $wanted]} {
+                            fail "used spare $name/$pin is on [$net getName], not $wanted as the table gives"
+                        }
+                        if {[$mterm getIoType] eq "OUTPUT"} {
+                            set loads 0
+                            foreach other [$net getITerms] {
+                                incr loads [expr {[[$other getMTerm] getIoType] ne "OUTPUT"}]
+                            }
+                            foreach bterm [$net getBTerms] {
+                                incr loads [expr {[$bterm getIoType] ne "INPUT"}]
+                            }
+                            if {$loads == 0} {
+                                fail "used spare $name/$pin drives nothing on [$net getName]"
+                            }
+                        }
+                    }
+                    dict for {pin net} $listed {
+                        fail "the table gives $name a pin $pin, which $master does not have"
+                    }
+                    continue
+                }
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     set net [$iterm getNet]
@@ -815,6 +972,13 @@ set status [catch {
                 fail [format "spare group %s spans %.2f x %.2f um" $group [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
             }
             lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        }
+        dict for {name entry} $spares_used {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![regexp "^${spare_prefix}_(\\d+)_" $name -> group]
+                || ![dict exists $spare_groups $group] || $inst ni [dict get $spare_groups $group]} {
+                fail "row [dict get $entry row] of the used spares names $name, which is no spare cell of the layout"
+            }
         }
 
         # Distance from every other standard cell to the nearest group
@@ -872,6 +1036,8 @@ set status [catch {
             [dict size $spare_groups] $spare_cells $spare_area $spare_pct]
         puts [format "check_floorplan: spare reach %.1f um for %.0f%% of the cells, %.1f um at most" \
             $reach_quantile [expr {100 * $spare_reach_quantile}] $reach_max]
+        puts [format "check_floorplan: spares used %d, unused %d, %s" $used_cells [expr {$spare_cells - $used_cells}] \
+            $used_source]
     }
     puts "check_floorplan: M7 bands hold $band_tracks of $core_tracks core tracks"
     puts [format "check_floorplan: M7 band widths %s um for a ninth of %.3f um, shapes inside %d fixed and %d routed" \

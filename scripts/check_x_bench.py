@@ -40,6 +40,7 @@ def file_list(design_path, root, cell_models, macro_models):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--root", help="folder that the description's paths start from, by default its own")
     parser.add_argument("--cell-model", action="append", default=[])
     parser.add_argument("--macro-model", action="append", required=True)
     parser.add_argument("--plusargs", required=True)
@@ -56,7 +57,7 @@ def main():
     failures = []
     notes = []
     try:
-        root = Path(args.design).resolve().parent
+        root = Path(args.root).resolve() if args.root else Path(args.design).resolve().parent
         top, timescale, includes, sources = file_list(args.design, root, args.cell_model, args.macro_model)
         (work / "files.f").write_text("\n".join(str(source) for source in sources) + "\n")
         command = shlex.split(args.simulator) + ["-f", str((work / "files.f").resolve()), "--top", top,

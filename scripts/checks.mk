@@ -18,6 +18,12 @@ FINAL_NETLIST ?= $(PNR_DIR)/5_final.v
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
 SCAN_CHAINS   ?= $(PNR_DIR)/scan_chains.txt
 
+# Design description for the four-state run, and the spares that an ECO
+# has used (instance,master,use,pins), which the floorplan check then holds
+# to their new connections instead of the ties
+CHECK_DESIGN      ?= design.json
+CHECK_SPARES_USED ?=
+
 # Every clock of the block
 CHECK_CLOCKS = $(EQUIV_CLOCKS)
 
@@ -132,15 +138,17 @@ checks-vt-placed: $(PLACED_DEF)
 # Each log is the product here: a check that finds a miss still leaves
 # its log, and the reports below judge it. The logs are made afresh in
 # every run, so that a check that crashed once is not kept as its result.
+# The floorplan stage has no spares, so its run clears CHECK_SPARES_USED,
+# which make exports to every recipe when a command line sets it.
 $(CHECKS_DIR)/floorplan_start.log: $(FLOORPLAN_DEF) FORCE
 	@mkdir -p $(@D)
-	$(VIEW_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=flow/settings.tcl \
+	$(VIEW_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) CHECK_SETTINGS=flow/settings.tcl CHECK_SPARES_USED= \
 		$(OPENROAD_CMD) scripts/check_floorplan.tcl > $@ 2>&1 || true
 
-$(CHECKS_DIR)/floorplan_final.log: $(FINAL_DEF) $(SCAN_CHAINS) FORCE
+$(CHECKS_DIR)/floorplan_final.log: $(FINAL_DEF) $(SCAN_CHAINS) $(CHECK_SPARES_USED) FORCE
 	@mkdir -p $(@D)
 	$(VIEW_ENV) CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) CHECK_SETTINGS=flow/settings.tcl CHECK_CHAINS=$(SCAN_CHAINS) \
-		$(OPENROAD_CMD) scripts/check_floorplan.tcl > $@ 2>&1 || true
+		CHECK_SPARES_USED=$(CHECK_SPARES_USED) $(OPENROAD_CMD) scripts/check_floorplan.tcl > $@ 2>&1 || true
 
 # M7 bands of the routed layout, power included
 checks-m7: $(CHECKS_DIR)/floorplan_final.log
@@ -167,8 +175,8 @@ checks-scan-placed: $(PLACED_NETLIST) $(SCAN_CHAINS)
 	$(call scan_shift,$(PLACED_NETLIST),scan_shift_placed)
 
 # Four-state run of the testbench from reset
-checks-x: design.json $(MACRO_MODELS)
-	$(PYTHON) scripts/check_x_bench.py --design design.json $(addprefix --cell-model ,$(KIT_VERILOG)) \
+checks-x: $(CHECK_DESIGN) $(MACRO_MODELS)
+	$(PYTHON) scripts/check_x_bench.py --design $(CHECK_DESIGN) --root . $(addprefix --cell-model ,$(KIT_VERILOG)) \
 		$(addprefix --macro-model ,$(MACRO_MODELS)) --plusargs "$(CHECK_X_PLUSARGS)" --simulator "$(SIM_CMD)" \
 		--threads $(CHECK_SIM_THREADS) --timeout $(CHECK_SIM_TIMEOUT) --work $(CHECKS_DIR)/x_bench \
 		--report $(CHECKS_DIR)/x_bench.rpt

@@ -15,6 +15,7 @@ SPARE_UTILIZATION = re.compile(r"^check_floorplan: utilization ([\d.]+)% without
                                r"which are ([\d.]+) um2$")
 SPARES = re.compile(r"^check_floorplan: spares (\d+) groups, (\d+) cells, ([\d.]+) um2, ([\d.]+)% of the other cells' area$")
 SPARE_REACH = re.compile(r"^check_floorplan: spare reach ([\d.]+) um for (\d+)% of the cells, ([\d.]+) um at most$")
+SPARE_USE = re.compile(r"^check_floorplan: spares used (\d+), unused (\d+), (.+)$")
 VERDICT = re.compile(r"^check_floorplan: (PASS|FAIL .*|ERROR .*)$")
 
 
@@ -33,7 +34,8 @@ def read_log(path):
         if not line.startswith("check_floorplan:"):
             continue
         for key, pattern in (("summary", SUMMARY), ("tracks", TRACKS), ("bands", BANDS),
-                             ("spare_utilization", SPARE_UTILIZATION), ("spares", SPARES), ("reach", SPARE_REACH)):
+                             ("spare_utilization", SPARE_UTILIZATION), ("spares", SPARES), ("reach", SPARE_REACH),
+                             ("spare_use", SPARE_USE)):
             match = pattern.match(line)
             if match:
                 result[key] = match.groups()
@@ -79,6 +81,12 @@ def utilization_report(start, final, names):
         lines.append("")
     elif not final["error"]:
         failures.append("final check: no spare figures")
+    if "spare_use" in final:
+        used, unused, source = final["spare_use"]
+        lines.append(f"Spare cells used by an ECO: {used}, unused: {unused} ({source}).")
+        lines.append("")
+    elif not final["error"]:
+        failures.append("final check: no count of used spares")
     port_fails = [fail for fail in final["fails"] if fail.startswith("port ")]
     if final["error"]:
         lines.append("Pin sides on the final layout: not checked")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare cells of a routed DEF: instance, master, place and pin ties, as CSV."""
+"""Spare cells of a routed DEF: instance, master, place and pin ties, as CSV,
+with the cells that an ECO used marked and their new function."""
 
 import argparse
 import csv
@@ -71,11 +72,49 @@ def read_def(path, prefix):
     return spares, drivers
 
 
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def read_used(path, spares):
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, strict=True)
+        try:
+            header = next(reader, None)
+            if header != ["instance", "master", "use", "pins"]:
+                raise TableError(f"{path} does not begin with the header instance,master,use,pins")
+            for row in reader:
+                if len(row) != 4 or not row[0] or not row[1] or not row[2].strip():
+                    raise TableError(f"{path} line {reader.line_num} is not instance,master,use,pins: {row}")
+                name, master, use, pin_text = row
+                if name not in spares:
+                    raise TableError(f"{path} names {name}, which is no spare cell of the layout")
+                if name in used:
+                    raise TableError(f"{path} lists {name} twice")
+                if master not in (spares[name]["master"], re.sub(r"_ASAP7_75t_.*$", "", spares[name]["master"])):
+                    raise TableError(f"{path} gives {name} as a {master}, the layout as a {spares[name]['master']}")
+                pins = {}
+                for token in pin_text.split():
+                    pin, equals, net = token.partition("=")
+                    if not pin or not equals or not net or "=" in net or pin in pins:
+                        raise TableError(f"{path} line {reader.line_num} holds {token}, not one PIN=NET a pin")
+                    pins[pin] = plain(net)
+                placed = {pin: plain(net) for pin, net in spares[name]["pins"].items()}
+                if pins != placed:
+                    raise TableError(f"{path} gives {name} the pins {pins}, the layout {placed}")
+                used[name] = use.strip()
+        except csv.Error as error:
+            raise TableError(f"{path} line {reader.line_num}: {error}")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--used", help="the ECO's table of used spares: instance,master,use,pins")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -91,6 +130,7 @@ def main():
                 elif len(words) >= 2 and words[0] == "PIN" and master is not None:
                     pins[master].append(words[1])
         spares, drivers = read_def(args.def_path, args.prefix)
+        used = read_used(args.used, spares) if args.used else None
         rows = []
         for name in sorted(spares):
             spare = spares[name]
@@ -110,8 +150,11 @@ def main():
             group = re.match(rf"{re.escape(args.prefix)}(\d+)_", name)
             if group is None:
                 raise TableError(f"{name} has no group number")
-            rows.append([name, group.group(1), spare["master"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
-                         spare["orient"], spare["status"], "; ".join(ties)])
+            row = [name, group.group(1), spare["master"], f"{spare['x']:.3f}", f"{spare['y']:.3f}",
+                   spare["orient"], spare["status"]]
+            if used is not None:
+                row += ["yes", used[name]] if name in used else ["no", ""]
+            rows.append(row + ["; ".join(ties)])
     except (TableError, OSError) as error:
         print(f"spare_table: ERROR {error}")
         return 1
@@ -119,10 +162,13 @@ def main():
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "group", "master", "x_um", "y_um", "orient", "status", "pins"])
+        writer.writerow(["instance", "group", "master", "x_um", "y_um", "orient", "status"]
+                        + (["used", "use"] if used is not None else []) + ["pins"])
         writer.writerows(rows)
     groups = len({row[1] for row in rows})
     print(f"spare_table: {len(rows)} spare cells in {groups} groups written to {args.out}")
+    if used is not None:
+        print(f"spare_table: {len(used)} used and {len(rows) - len(used)} unused as {args.used} lists")
     return 0
 
 
