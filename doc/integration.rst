@@ -19,6 +19,14 @@ run: ``release-1.1`` for
 release 1.1, whose layout holds 42,316 standard cells, 1,020 of them
 spares.
 
+Release 1.2 is a metal-only ECO on the release 1.1 layout: the four ring
+counters saturate at 0xFFFF (the specification, section Releases). Its
+base layers, pins, outline, cell places and clock trees are those of
+release 1.1, and only V1, M2, V2, M3, V3 and M4 differ. ``make handoff``
+writes the release 1.1 views into ``build/handoff/`` and the release 1.2
+views, from the ECO layout, into ``build/eco1/handoff/``, with the same
+file names. Sign-off figures of release 1.2 name run ``record-1.2``.
+
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
 that names them.
@@ -346,6 +354,11 @@ tied to. An ECO uses a spare by cutting its inputs from the tie net and
 wiring them and its output on metal. It then reroutes and re-extracts the
 changed nets and times the block again. The timing models and the SPEF hold
 the spares as they are, with open outputs, so they add no arc.
+
+The release 1.2 ECO uses 106 spares (95 gates and 11 inverters that give a
+constant 1), and 914 stay tied. Its spare table adds the columns ``used``
+and ``use``, the latter the cell's new function, for example
+``u_ring.counter[2] all-ones, bits 9, 10``.
 
 Power and routing over the block
 --------------------------------

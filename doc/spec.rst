@@ -663,6 +663,15 @@ fixed after legalization. The flops are not scan flops and stay out of the
 chains. The project's own checks find the spares by name and count them
 apart from the design's cells.
 
+An ECO that uses spares lists them in a table with the columns
+``instance``, ``master``, ``use`` and ``pins``, where ``pins`` gives
+``PIN=NET`` for every signal pin (an input left on the tie-low net names
+that net). The checks then hold each listed cell to exactly those
+connections and require every output to drive a load. The cells that are
+not listed are held to their ties as before, and a group's tie-low net may
+reach only its own group's cells. The hand-off's spare table marks the
+used cells with their new function.
+
 The groups stand on a grid. The spacing comes from how far a fix net may
 run at SS. A ``NAND2x1`` at SS adds about 6.4 ps per fF (40 ps input slew),
 and a routed net has about 0.17 fF/um, so a fix net costs about 1.1 ps per
@@ -725,8 +734,22 @@ sets the rejected-write flag, also while counter 3 stands at 0xFFFF.
 The RTL in ``rtl/`` stays that of release 1.1, so that the release 1.1
 database still rebuilds from it. The change is a patch in ``eco/``, which
 the build applies to a copy of the RTL, the reference model and the
-testbench. The ECO gates each counter's increment with a detector of the
-counter's all-ones state, built from spare cells and from a partial
-all-ones term that the counter's own incrementer already computes where it
-has one. The event itself is not gated, since the rejected-write flag reads
-it too.
+testbench.
+
+Synthesis merged each counter's event into its ripple incrementer, so the
+ECO gates the incrementer, not the event, which the rejected-write flag
+also reads. A detector of all 16 bits is four levels of two-input spares,
+too slow to stand in front of the whole ripple. The ECO gates each
+incrementer at two or three points instead: where the event enters the low
+bits' carry chain, and at the carry after bit 7 or 8, or at a side input of
+the carry cell there, which holds the cell's output without the event. The
+all-ones term of a point covers only the bits that the point does not
+already need (bits 9 to 15 after bit 8), so the detector arrives before the
+carry does. A bit's next state is right once its own carry-out is gated,
+so the bit logic before a point needs no gate of its own.
+
+The fix changes V1, M2, V2, M3, V3 and M4, and holds M1, the base layers
+and everything from V4 up. M1 keeps its shapes because the new V1 pads lie
+inside the cells' M1 pins. M4 changes because every changed net is routed
+again whole, on M2 to M4, and some had M4 segments. The unused spares stay
+tied and dont_touch for the next fix.

@@ -180,6 +180,18 @@ eco1-counter-paths: $(ECO1_FINAL)
 		$(PNR_CMD) eco/eco1_counter_paths.tcl > $(ECO1_CHECKS_DIR)/counter_paths_eco1.log 2>&1
 	cat $(ECO1_CHECKS_DIR)/counter_paths_release.rpt $(ECO1_CHECKS_DIR)/counter_paths_eco1.rpt
 
+# Picture of the changed nets alone over the counters' region
+.PHONY: eco1-picture
+ECO1_PICTURE_AREA ?= 30 55 95 112
+
+eco1-picture: $(ECO1_FINAL) eco/eco1_image.tcl eco/hold_wires.py
+	@mkdir -p $(ECO1_PNR)/images
+	$(PYTHON) eco/hold_wires.py $(ECO1_PNR)/5_final.def --nets $(ECO1_PLAN_DIR)/nets.txt --picture \
+		--out $(ECO1_PNR)/images/changed_nets.def
+	$(VIEW_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO1_PNR)/images/changed_nets.def \
+		IMAGE_NETS=$(ECO1_PLAN_DIR)/nets.txt IMAGE_AREA="$(ECO1_PICTURE_AREA)" IMAGE_WIDTH=$(PNR_IMAGE_WIDTH) \
+		IMAGE_FILE=$(ECO1_PNR)/images/changed_nets.png $(OPENROAD_CMD) eco/eco1_image.tcl
+
 # Layers of the ECO's GDS against release 1.1's. A metal-only fix that
 # routes on M2 to M4 may change these masks alone; M1 keeps its shapes,
 # since the new V1 pads lie inside the cells' M1 pins.

@@ -189,16 +189,37 @@ def splice(args):
     print(f"hold_wires: {len(changed)} routed nets spliced, {len(added)} vias added")
 
 
+def picture(args):
+    """The DEF with the wires of every unchanged net dropped, for a picture
+    of the changed nets alone."""
+    text = Path(args.def_file).read_text()
+    changed = set(Path(args.nets).read_text().split())
+    start, end = sections(text, "NETS")
+    blocks = net_blocks(text[start:end])
+    kept = []
+    for block in blocks:
+        if entry_name(block).replace("\\", "") in changed:
+            kept.append(block.rstrip())
+        else:
+            kept.append(block.split("+ ROUTED")[0].rstrip().rstrip(";").rstrip() + " ;")
+    nets = f"NETS {len(kept)} ;\n" + "\n".join(kept) + "\n"
+    Path(args.out).write_text(text[:start] + nets + text[end:])
+    print(f"hold_wires: the wires of {len(changed)} changed nets kept for a picture")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--nets", required=True, help="file of the changed nets, one a line")
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed", help="scratch DEF after routing: splice its nets back")
+    parser.add_argument("--picture", action="store_true", help="drop the wires of the unchanged nets")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
-        if args.routed:
+        if args.picture:
+            picture(args)
+        elif args.routed:
             splice(args)
         else:
             if not args.tech_lef:

@@ -38,3 +38,10 @@ models-1-cell,model writer check,,,,,,,,,runs/16_handoff_models.rst
 spare-1,signoff slack electrical clocks structure equiv rtl crossings placement routing,32,+95.3,0,+4.1,0,0,42316,7087,runs/14_spare_cells.rst
 record-1.1,signoff all --record,32,+95.3,0,+4.1,0,0,42316,7087,runs/14_spare_cells.rst
 release-1.1,signoff all --release,32,+95.3,0,+4.1,0,0,42316,7087,runs/18_release_1_1.rst
+eco1-a,ECO on release 1.1 (flow timing): event gated at entry,32,-154.1,-682.0,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+eco1-b,ECO (flow timing): a point on every carry node,32,-276.3,-3149.2,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+eco1-c,ECO (flow timing): points by arrival and slack,32,-80.7,-306.6,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+eco1-d,ECO (flow timing): side inputs and one group a tree,32,-14.5,-14.7,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+eco1-d-signoff,signoff all on eco1-d,32,+3.7,0,+4.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+eco1-e,ECO (flow timing): terms shared within 15 um,32,-7.4,-7.4,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
+record-1.2,signoff all --record on eco1-e,32,+15.8,0,+4.5,,0,42316,7087,runs/19_release_1_2_eco.rst

@@ -14,3 +14,18 @@ chitwan_ipk,setup_slack_ns,0.095292
 chitwan_ipk,synth_cells,36187
 chitwan_ipk,timed_endpoints,46648
 chitwan_ipk,wire_length_um,283597
+chitwan_ipk_eco1,bench_throughput65_gbps,212.28
+chitwan_ipk_eco1,bench_throughput_gbps,212.3
+chitwan_ipk_eco1,cell_area_um2,7087.03
+chitwan_ipk_eco1,core_area_um2,18365.9
+chitwan_ipk_eco1,die_area_um2,19581.3
+chitwan_ipk_eco1,excepted_endpoints,548
+chitwan_ipk_eco1,exceptions,22
+chitwan_ipk_eco1,hold_slack_ns,0.004477
+chitwan_ipk_eco1,max_delays_ns,2.09346
+chitwan_ipk_eco1,period_ns,0.88888
+chitwan_ipk_eco1,power_mw,33.4535
+chitwan_ipk_eco1,setup_slack_ns,0.015753
+chitwan_ipk_eco1,synth_cells,36118
+chitwan_ipk_eco1,timed_endpoints,46648
+chitwan_ipk_eco1,wire_length_um,287147
