@@ -45,3 +45,4 @@ eco1-d,ECO (flow timing): side inputs and one group a tree,32,-14.5,-14.7,+13.2,
 eco1-d-signoff,signoff all on eco1-d,32,+3.7,0,+4.2,,0,42316,7087,runs/19_release_1_2_eco.rst
 eco1-e,ECO (flow timing): terms shared within 15 um,32,-7.4,-7.4,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
 record-1.2,signoff all --record on eco1-e,32,+15.8,0,+4.5,,0,42316,7087,runs/19_release_1_2_eco.rst
+release-1.2,signoff all --release on both configurations,32,+15.8,0,+4.5,,0,42316,7087,runs/20_release_1_2.rst

@@ -46,9 +46,15 @@ The picture shows the 191 nets that the ECO changes, over the region of the
 counters and the spare groups that it uses, drawn by `make eco1-picture`
 from the ECO's DEF with every other net's wires left out.
 
-Run `record-1.2`, the whole sign-off of the ECO's configuration with
-`--record`, ended **SIGNOFF PASS** with 30 checks passed, and `make
-eco1-checks` passed on the ECO layout (`runs/19_release_1_2_eco.rst`).
+Release 1.2 is commit 23cdff9 (tag `v1.2`). From a clean checkout of that
+commit with an empty build folder, `make signoff SIGNOFF_ARGS=--release`
+rebuilt release 1.1 and the ECO with their views and ran the whole sign-off
+of both configurations with the release bars: run `release-1.2` ended
+**SIGNOFF PASS** for release 1.1 (30 checks passed) and for the ECO (31
+passed), with nothing open, and the own checks of both layouts and the
+mask comparison passed in the same command, in 106 minutes
+(`runs/20_release_1_2.rst`). Run `record-1.2` wrote the ECO's rows into
+`runs/signoff.csv` before it (`runs/19_release_1_2_eco.rst`).
 
 Release 1.1 stays buildable: `make` rebuilds it in `build/pnr/` from the
 unchanged sources, and `make signoff` signs off both layouts. Its own
@@ -96,7 +102,8 @@ checkout of it gave its routed DEF again byte for byte
 The table gives the layout of release 1.2 (the ECO). Every figure comes
 from run `record-1.2`, the whole sign-off of `signoff/chitwan_ipk_eco1.toml`,
 and the own checks of `make eco1-checks` on the same layout, unless the
-last column names another run. Release 1.1's own figures are in
+last column names another run. Run `release-1.2` gave the same figures.
+Release 1.1's own figures are in
 `runs/18_release_1_1.rst`; they differ in the core clock's setup
 (+95.3 ps), the power (32.47 mW), the synthesized cells (36,169) and the
 spares, all unused.
@@ -128,8 +135,8 @@ spares, all unused.
 
 ## Status
 
-Release 1.2's ECO layout is signed off by run `record-1.2`.
-Release 1.1 is signed off (run `release-1.1`, commit ee6fc8f).
+Release 1.2 is signed off (run `release-1.2`, commit 23cdff9), and so is
+release 1.1 (run `release-1.1`, commit ee6fc8f, and again in `release-1.2`).
 `signoff/pending` is empty.
 
 Open, and not judged by the sign-off:
@@ -194,13 +201,16 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks and mutants, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: the sign-off's source checks and mutants, the same checks but coverage and mutants on the patched sources of release 1.2, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off of both releases and the project's own checks of both layouts (`make checks`, `make eco1-checks`, `make eco1-masks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold buffers of the tree and routing stages by path class |
-| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table of release 1.1 in `build/handoff/`, and the same views of release 1.2 in `build/eco1/handoff/` |
 | `make handoff-compare` | port arcs of every model beside the block's own timing of the same ports, per mode and corner |
+| `make eco1` | the release 1.2 ECO on the release 1.1 layout: the patched copy and its synthesis, the plan, the edits, the routing of the changed nets and the final database in `build/eco1/` (`make` builds it too) |
+| `make eco1-masks`, `make eco1-counter-paths`, `make eco1-picture` | the ECO's GDS against release 1.1's layer by layer, the counters' setup and hold before and after, and a picture of the changed nets |
+| `make eco1-mutants` | copies of the patched RTL in which counter 0 wraps again, which the testbench must fail |
 | `make eco1-gds`, `make eco1-checks` | GDS of the release 1.2 ECO layout in `build/eco1/pnr/`, and `make checks` on it with the release 1.1 floorplan and scan chains, the patched design description and the ECO's table of used spares; reports in `build/eco1/checks/` |
 | `make eco1-handoff`, `make eco1-handoff-compare` | the views of `make handoff` from the ECO layout in `build/eco1/handoff/`, the spare-cell table marking the used cells, and the model comparison on them |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
