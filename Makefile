@@ -156,30 +156,24 @@ early: $(PLACED_DEF)
 early-synth: $(SYN_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST)
 
-# The whole sign-off and the project's own checks of release 1.1 and of
-# the release 1.2 ECO, from whatever the flow must rebuild; all run to their
-# end, and any failing fails the target. A release run records its
-# figures: make signoff SIGNOFF_ARGS=--record
+# The whole sign-off and the project's own checks, from whatever the flow
+# must rebuild; all run to their end, and any failing fails the target. A
+# release run records its figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 signoff: all views
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
-		"$(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
-		"$(MAKE) checks" \
-		"$(MAKE) eco1-checks eco1-masks"
+		"$(MAKE) checks"
 
-# Continuous integration: the sign-off's source checks, the same checks but
-# coverage and mutants on the patched sources of release 1.2 (whose patches
-# must apply), the flow through placement with its own checks, equivalence
-# of the placed netlist, and the early sign-off of the placed layout
+# Continuous integration: the sign-off's source checks, the flow through
+# placement with its own checks, equivalence of the placed netlist, and the
+# early sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design,bench
 
 ci:
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci" \
-		"$(MAKE) eco1-source && $(SIGNOFF) run $(ECO1_CONFIG) --only $(CI_ECO_CHECKS) -j 8 --out $(BUILD)/signoff/ci_eco1" \
 		"$(MAKE) syn-sta" \
 		"$(MAKE) place check-floorplan" \
 		"$(MAKE) equiv" \
@@ -199,6 +193,5 @@ FLOW_MK   ?= flow/flow.mk
 FLOW_LAST ?= place
 include $(FLOW_MK)
 include scripts/checks.mk
-include eco/eco.mk
 
 all: synth $(FLOW_LAST)

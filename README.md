@@ -15,6 +15,14 @@ the north edge, and the five channel-state macros stand on the south edge.
 The three darker vertical bands are left free on M7 for a top-level bus.
 The picture is generated from the routed DEF by `scripts/layout_image.tcl`.
 
+## Work toward release 1.3
+
+Main carries the saturating ring counters in its RTL, reference model and
+testbench (the patches of release 1.2 folded in), and builds one layout
+from them with the release 1.1 flow. Releases 1.1 and 1.2 rebuild from
+commit 23cdff9 (`eco/README.rst`); the scripts of the release 1.2 ECO stay
+in `eco/` for a later metal-only change.
+
 ## Release 1.2
 
 Release 1.2 makes the four ring counters saturate at 0xFFFF instead of
@@ -201,18 +209,13 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks and mutants, the same checks but coverage and mutants on the patched sources of release 1.2, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: the sign-off's source checks, coverage and mutants, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off of both releases and the project's own checks of both layouts (`make checks`, `make eco1-checks`, `make eco1-masks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off and the project's own checks (`make checks`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold buffers of the tree and routing stages by path class |
-| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table of release 1.1 in `build/handoff/`, and the same views of release 1.2 in `build/eco1/handoff/` |
+| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table in `build/handoff/` |
 | `make handoff-compare` | port arcs of every model beside the block's own timing of the same ports, per mode and corner |
-| `make eco1` | the release 1.2 ECO on the release 1.1 layout: the patched copy and its synthesis, the plan, the edits, the routing of the changed nets and the final database in `build/eco1/` (`make` builds it too) |
-| `make eco1-masks`, `make eco1-counter-paths`, `make eco1-picture` | the ECO's GDS against release 1.1's layer by layer, the counters' setup and hold before and after, and a picture of the changed nets |
-| `make eco1-mutants` | copies of the patched RTL in which counter 0 wraps again, which the testbench must fail |
-| `make eco1-gds`, `make eco1-checks` | GDS of the release 1.2 ECO layout in `build/eco1/pnr/`, and `make checks` on it with the release 1.1 floorplan and scan chains, the patched design description and the ECO's table of used spares; reports in `build/eco1/checks/` |
-| `make eco1-handoff`, `make eco1-handoff-compare` | the views of `make handoff` from the ECO layout in `build/eco1/handoff/`, the spare-cell table marking the used cells, and the model comparison on them |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
 
 A stage reruns when the content of its inputs changes, not their dates.
