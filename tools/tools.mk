@@ -53,3 +53,8 @@ eqcheck: equiv
 
 # Simulation: sources and options follow
 SIM_CMD = $(SIM) sim
+
+# Unit testbenches, in four states: the recipe adds the top module and then
+# the sources. A small unit runs fastest on one thread.
+SIM_BENCH_THREADS ?= 1
+SIM_BENCH_CMD = $(SIM_CMD) --timescale 1ns/1ps --threads $(SIM_BENCH_THREADS) --top
