@@ -156,24 +156,28 @@ early: $(PLACED_DEF)
 early-synth: $(SYN_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST)
 
-# The whole sign-off and the project's own checks, from whatever the flow
-# must rebuild; all run to their end, and any failing fails the target. A
-# release run records its figures: make signoff SIGNOFF_ARGS=--record
+# The whole sign-off, the project's own checks and the ring node's testbench
+# with its mutants, from whatever the flow must rebuild; all run to their
+# end, and any failing fails the target. A release run records its figures:
+# make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 signoff: all views
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
-		"$(MAKE) checks"
+		"$(MAKE) checks" \
+		"$(MAKE) ring-bench" \
+		"$(MAKE) ring-mutants"
 
-# Continuous integration: the sign-off's source checks, the flow through
-# placement with its own checks, equivalence of the placed netlist, and the
-# early sign-off of the placed layout
+# Continuous integration: the sign-off's source checks, the ring node's
+# testbench, the flow through placement with its own checks, equivalence of
+# the placed netlist, and the early sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci" \
+		"$(MAKE) ring-bench" \
 		"$(MAKE) syn-sta" \
 		"$(MAKE) place check-floorplan" \
 		"$(MAKE) equiv" \
@@ -193,5 +197,6 @@ FLOW_MK   ?= flow/flow.mk
 FLOW_LAST ?= place
 include $(FLOW_MK)
 include scripts/checks.mk
+include scripts/ring_bench.mk
 
 all: synth $(FLOW_LAST)
