@@ -2,7 +2,7 @@
 # Included by the top Makefile, which names the kit's files, the libraries,
 # the tools (tools/tools.mk) and content_stamp.
 
-.PHONY: floorplan place check-floorplan pnr-images pnr-ir clean-pnr
+.PHONY: floorplan place check-floorplan pnr-images pnr-ir pnr-clock-power clean-pnr
 
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYN_NETLIST)
@@ -70,6 +70,18 @@ pnr-ir: $(PNR_DIR)/2_place.def scripts/ir_estimate.tcl
 	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) IR_DEF=$(PNR_DIR)/2_place.def IR_LIBS="$(TT_LIBS)" IR_SDC=$(PNR_SDC) \
 		IR_DIR=$(PNR_DIR)/ir IR_MACRO_MW=$(PNR_MACRO_MW) IR_SUPPLY_V=$(PNR_SUPPLY_V) \
 		$(OPENROAD_CMD) scripts/ir_estimate.tcl 2>&1 | tee $(PNR_DIR)/logs/ir_estimate.log
+
+# Power of the clock network of a stage at TT, for judging tree changes
+# before routing: make pnr-clock-power POWER_STAGE=3_cts
+POWER_STAGE ?= 3_cts
+POWER_CLOCK_LAYER ?= M5
+
+pnr-clock-power: $(PNR_DIR)/$(POWER_STAGE).def scripts/clock_power.tcl
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$< POWER_LIBS="$(TT_LIBS)" POWER_SDC=$(PNR_SDC) \
+		POWER_CLOCK_LAYER=$(POWER_CLOCK_LAYER) POWER_REPORT=$(PNR_DIR)/reports/clock_power_$(POWER_STAGE).rpt \
+		$(OPENROAD_CMD) scripts/clock_power.tcl 2>&1 | tee $(PNR_DIR)/logs/clock_power_$(POWER_STAGE).log
+	cat $(PNR_DIR)/reports/clock_power_$(POWER_STAGE).rpt
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
