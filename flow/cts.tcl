@@ -85,7 +85,10 @@ add_macro_hold_margin
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 check_placement -verbose
 puts "Clock trees: repair and legalization took [expr {[clock seconds] - $start}] s"

@@ -37,7 +37,10 @@ write_slack_report $report_dir/timing_groute_first.rpt "first global route"
 set start [clock seconds]
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 puts "Routing: repair on global routes took [expr {[clock seconds] - $start}] s"

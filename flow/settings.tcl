@@ -143,6 +143,10 @@ set cts_max_skew 40
 set cts_setup_margin 0
 set cts_hold_margin 15
 
+# Hold repair takes the kit's delay cells, one of which stands for two or
+# three buffers at a fraction of their power; setup repair never gets them.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Routing
 # Repair on global routes aims 60 ps beyond met: after the tree the core
 # paths sit within about 45 ps of the period, and the margin keeps the
