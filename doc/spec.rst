@@ -602,9 +602,12 @@ Spare cells
 
 The block is placed 256 times on the chip, so a fault found after the masks
 are made must be mended on the metal layers alone. Groups of spare cells are
-placed for that, spread over the logic. They are inserted after global
-placement, before legalization, and every name starts with ``spare_NN_``,
-where NN is the group number. An ECO finds them by that name.
+placed for that, spread over the logic, and small sites of spare flops on
+each lane clock and on ``ring_clk``. They are inserted after global
+placement, before legalization. Every name starts with ``spare_NN_`` in a
+group and with ``spare_TAG_NN_`` in a site (for example
+``spare_rx0_00_dff0``), where NN is the number and TAG names the clock. An
+ECO finds them by that name.
 
 The mix of one group follows the fixes that this design is most likely to
 need. The kit has no 2:1 mux, so an AO22 with one of the inverters serves
@@ -642,20 +645,48 @@ as one.
      - a register bit
    * - ``TIELOx1``, ``TIEHIx1``
      - 1 each
-     - the group's inputs, a constant for a fix
+     - the group's inputs, a constant 0 or 1 for a fix
 
 A group has 17 cells, 7.61 um of row in two rows, 2.06 um2.
 
-Every input of a group goes to the group's own ``TIELOx1``, never to a
-signal net, so a fix only cuts that tie and wires the new signal. Every
-output is left open. The ``TIEHIx1`` output is open too, for a fix that
-needs a constant 1. The flops' D is tied low and their clock pin is on
-``core_clk``, so the tree builder reaches them and balances them with the
-other registers. A fix then needs D and QN alone. The flops have no reset
-pin, like the functional registers (see Resets), so a fix that needs a
-reset gates it into D with a spare NOR or AOI. The lane and ring domains
-have no spare flop on their own clocks. A fix there must move a spare
-flop's clock pin onto a leaf net of that clock and time the result.
+Every input of a group goes to one of the group's own tie nets, never to a
+signal net, so a fix only cuts that tie and wires the new signal. The
+``TIELOx1`` drives ``spare_NN_low`` and the ``TIEHIx1`` drives
+``spare_NN_high``. Both nets are routed and dont_touch, so a fix that needs
+a constant connects to one of them and adds no cell. An input inside an AND
+term rests at 1 and an input inside an OR term at 0, so that a fix that
+uses one input of each term can leave the others tied. A ``NAND2x1`` with
+one input cut is then an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Inputs
+   * - ``spare_NN_high``
+     - both of each ``NAND2x1``, A1 and A2 of ``AOI21x1``, B of
+       ``OAI21x1``, all four of ``AOI22x1`` and ``AO22x1``
+   * - ``spare_NN_low``
+     - the inverters and the buffer, both of each ``NOR2x1``, B of
+       ``AOI21x1``, A1 and A2 of ``OAI21x1``, all four of ``OAI22x1``, both
+       of ``XNOR2x2``, and D of the flops
+
+Every other output is left open. The flops' clock pin is on ``core_clk``,
+so the tree builder reaches them and balances them with the other
+registers. A fix then needs D and QN alone. The flops have no reset pin,
+like the functional registers (see Resets), so a fix that needs a reset
+gates it into D with a spare NOR or AOI.
+
+A fix in a lane or ring domain needs a flop on that domain's tree, so each
+of ``rx_clk0`` to ``rx_clk3`` and ``ring_clk`` gets two sites. A site holds
+a ``TIELOx1``, a ``TIEHIx1``, a ``NAND2x1`` (inputs high) and a ``NOR2x1``
+(inputs low) for the term or reset in front of D, and two ``DFFHQNx1`` with
+D tied low and the clock pin on that clock's net. That is 6 cells, 3.13 um
+of row and 0.85 um2 a site, and four spare flops on every tree. The
+domain's registers are split into two halves along their longer spread,
+and each site goes to the register nearest the median of its half, moved
+out of a keep-out like a grid point. The tags are ``rx0`` to ``rx3`` and
+``ring``.
 
 The gates are dont_touch from insertion and the flops from the clock tree
 stage on, because the tree builder refuses dont_touch sinks. All spares are
@@ -665,12 +696,13 @@ apart from the design's cells.
 
 An ECO that uses spares lists them in a table with the columns
 ``instance``, ``master``, ``use`` and ``pins``, where ``pins`` gives
-``PIN=NET`` for every signal pin (an input left on the tie-low net names
+``PIN=NET`` for every signal pin (an input left on a tie net names
 that net). The checks then hold each listed cell to exactly those
 connections and require every output to drive a load. The cells that are
-not listed are held to their ties as before, and a group's tie-low net may
-reach only its own group's cells. The hand-off's spare table marks the
-used cells with their new function.
+not listed are held to their ties as before, and a group's tie nets may
+reach only its own group's cells unless the table lists the tie cell
+itself. The hand-off's spare table marks the used cells with their new
+function and gives the clock that reaches each spare flop.
 
 The groups stand on a grid. The spacing comes from how far a fix net may
 run at SS. A ``NAND2x1`` at SS adds about 6.4 ps per fF (40 ps input slew),
@@ -691,9 +723,12 @@ In run ``record-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
 1.86% of the other cells' area at placement, within the usual 1.5% to 2%.
 After routing, 99% of the other cells lie within 17.2 um of a group and
 every one within 28.9 um.
-The floorplan check holds a layout to a complete mix in every group, the
-ties, the keep-outs, 1.5% to 2.5% of the area, 20 um for 99% of the cells
-and 30 um for all.
+The ten sites add 60 cells and 8.5 um2. The floorplan check holds a
+layout to a complete mix in every group and site, both tie nets of each
+with loads and every input on the net its kind asks for, the keep-outs,
+1.5% to 2.5% of the area, 20 um for 99% of the cells and 30 um for all.
+Every site must stand within 10 um of a register of its clock, and every
+clock of the block must reach at least two spare flops through its tree.
 
 Sign-off targets
 ----------------

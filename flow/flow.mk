@@ -223,15 +223,16 @@ $(HANDOFF_DIR)/$(DESIGN)_pins.csv: $(PNR_DIR)/5_final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $< --out $@ --summary $(HANDOFF_DIR)/$(DESIGN)_pin_buses.csv
 
-# Spare cells for the next ECO: place and what each pin is tied to. After
-# an ECO, HANDOFF_SPARES_USED names its table of used spares, whose cells
-# the table marks with their new function.
+# Spare cells for the next ECO: place, what each pin is tied to and the
+# flops' clocks, every clock of the block needing some. After an ECO,
+# HANDOFF_SPARES_USED names its table of used spares, whose cells the table
+# marks with their new function.
 HANDOFF_SPARES_USED ?=
 
 $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(PNR_DIR)/5_final.def scripts/spare_table.py $(HANDOFF_SPARES_USED)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_table.py $< $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --used ,$(HANDOFF_SPARES_USED)) \
-		--out $@
+		$(addprefix --clock ,$(EQUIV_CLOCKS)) --out $@
 
 # Sign-off corners and their libraries and extraction models. The kit's
 # rules hold a single model, so the three SPEF files carry the same values.

@@ -127,6 +127,37 @@ set spare_dense_modules {u_packer u_state}
 set spare_min_density 0.05
 set spare_bin 2.0
 
+# Inputs on the tie-high net, by kind: those inside an AND term, while an
+# input inside an OR term stays on the tie-low net. A fix that uses one
+# input of each term can then leave the others tied, so a NAND2 with one
+# input cut is an inverter.
+set spare_high_inputs {
+    nand2 {A B}
+    aoi21 {A1 A2}
+    oai21 {B}
+    aoi22 {A1 A2 B1 B2}
+    ao22 {A1 A2 B1 B2}
+}
+
+# Spare flops on the lane and ring clocks, by clock and name tag: sites of
+# two flops near each domain's registers, with a NAND2 and a NOR2 for the
+# term or reset in front of D.
+set spare_domains {
+    rx_clk0 rx0
+    rx_clk1 rx1
+    rx_clk2 rx2
+    rx_clk3 rx3
+    ring_clk ring
+}
+set spare_domain_sites 2
+set spare_domain_group {
+    tielo TIELOx1 1
+    tiehi TIEHIx1 1
+    nand2 NAND2x1 1
+    nor2 NOR2x1 1
+    dff DFFHQNx1 2
+}
+
 # Placement
 # The density target also holds the lane strips west of the column near
 # 60%, so their input registers and wires fit.

@@ -1,9 +1,11 @@
 # Spare cells for metal-only fixes, sourced after global placement
 #
 # Groups of spare gates and flops go on a grid over the placed logic, with a
-# finer grid over the packer and the channel-state loop. Every input is tied
-# to the group's own tie-low cell and every output is left open. The flops'
-# clock pins join core_clk, so that the tree reaches them and a fix gets a
+# finer grid over the packer and the channel-state loop. Small sites of
+# flops follow on each lane clock and on ring_clk, near that domain's own
+# registers. Every group and site ties its inputs to its own TIELO and
+# TIEHI and leaves every other output open. The flops' clock pins join
+# their domain's clock net, so that the tree reaches them and a fix gets a
 # register that is already balanced. The tree builder refuses dont_touch
 # sinks, so the flops get theirs in the clock tree stage.
 
@@ -16,17 +18,27 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Group contents and footprint
-set spare_masters {}
-set group_width 0.0
-foreach {kind cell count} $spare_group {
-    set master [$db findMaster ${cell}_ASAP7_75t_$primary_vt]
-    if {$master eq "NULL"} {
-        error "no spare master ${cell}_ASAP7_75t_$primary_vt"
+# Masters of a mix and its width in one row
+proc spare_masters {mix} {
+    global db dbu primary_vt
+    set masters [dict create]
+    set width 0.0
+    foreach {kind cell count} $mix {
+        set master [$db findMaster ${cell}_ASAP7_75t_$primary_vt]
+        if {$master eq "NULL"} {
+            error "no spare master ${cell}_ASAP7_75t_$primary_vt"
+        }
+        dict set masters $kind $master
+        set width [expr {$width + $count * [$master getWidth] / double($dbu)}]
     }
-    dict set spare_masters $kind $master
-    set group_width [expr {$group_width + $count * [$master getWidth] / double($dbu)}]
+    foreach kind {tielo tiehi} {
+        if {![dict exists $masters $kind]} {
+            error "the spare mix {$mix} has no $kind"
+        }
+    }
+    return [list $masters $width]
 }
+set group_width [lindex [spare_masters $spare_group] 1]
 set row_height [expr {[[lindex [$block getRows] 0] getSite] eq "NULL" ? 0.27 : [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set half_span [expr {$group_width / 4.0 + 1.0}]
@@ -152,41 +164,53 @@ foreach point [spare_grid $core_x0 $core_y0 $core_x1 $core_y1 $spare_pitch] {
 }
 lappend points {*}[spare_grid $dense_x0 $dense_y0 $dense_x1 $dense_y1 $spare_dense_pitch]
 
+# Way out of a keep-out
+# A point in a keep-out moves to the nearest edge of it that is clear of
+# the others, or gets none when that is farther than the limit.
+proc spare_clear_point {x y limit} {
+    global keepouts half_span core_x0 core_y0 core_x1 core_y1 row_height
+    if {![spare_in_keepout $x $y]} {
+        return [list $x $y]
+    }
+    set best ""
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} {
+            continue
+        }
+        foreach candidate [list [list [expr {$x0 - 0.01}] $y] [list [expr {$x1 + 0.01}] $y] \
+                [list $x [expr {$y0 - 0.01}]] [list $x [expr {$y1 + 0.01}]]] {
+            lassign $candidate cx cy
+            if {$cx - $half_span < $core_x0 || $cx + $half_span > $core_x1
+                || $cy < $core_y0 + $row_height || $cy > $core_y1 - 3 * $row_height
+                || [spare_in_keepout $cx $cy]} {
+                continue
+            }
+            set move [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $move < [lindex $best 2]} {
+                set best [list $cx $cy $move]
+            }
+        }
+    }
+    if {$best eq "" || [lindex $best 2] > $limit} {
+        return {}
+    }
+    return [lrange $best 0 1]
+}
+
 # Points over logic, out of the keep-outs
-# A point in a keep-out moves to the nearest edge of it, within half its
-# pitch, or is dropped. So is a point whose window is mostly macro or holds
-# little logic.
+# A point in a keep-out may move by half its pitch. A point whose window
+# is mostly macro or holds little logic is dropped.
 set sites {}
 set dropped {}
 foreach point $points {
     lassign $point x y pitch
-    if {[spare_in_keepout $x $y]} {
-        set best ""
-        foreach box $keepouts {
-            lassign $box x0 y0 x1 y1
-            if {!($x > $x0 && $x < $x1 && $y > $y0 && $y < $y1)} {
-                continue
-            }
-            foreach candidate [list [list [expr {$x0 - 0.01}] $y] [list [expr {$x1 + 0.01}] $y] \
-                    [list $x [expr {$y0 - 0.01}]] [list $x [expr {$y1 + 0.01}]]] {
-                lassign $candidate cx cy
-                if {$cx - $half_span < $core_x0 || $cx + $half_span > $core_x1
-                    || $cy < $core_y0 + $row_height || $cy > $core_y1 - 3 * $row_height
-                    || [spare_in_keepout $cx $cy]} {
-                    continue
-                }
-                set move [expr {abs($cx - $x) + abs($cy - $y)}]
-                if {$best eq "" || $move < [lindex $best 2]} {
-                    set best [list $cx $cy $move]
-                }
-            }
-        }
-        if {$best eq "" || [lindex $best 2] > $pitch / 2.0} {
-            lappend dropped [list $x $y "in a macro keep-out"]
-            continue
-        }
-        lassign $best x y
+    set clear [spare_clear_point $x $y [expr {$pitch / 2.0}]]
+    if {$clear eq ""} {
+        lappend dropped [list $x $y "in a macro keep-out"]
+        continue
     }
+    lassign $clear x y
     lassign [spare_window $x $y $pitch] free logic
     if {$free < 0.25 * $pitch * $pitch || $logic < $spare_min_density * $free} {
         lappend dropped [list $x $y [format "logic %.1f um2 in %.1f um2 free" $logic $free]]
@@ -203,45 +227,44 @@ foreach row [$block getRows] {
         [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$row getOrient]]
 }
 
-# Groups
-# The cells of a group stand in two rows about the point, widest first,
-# each to the shorter row. Legalization moves them to free sites, after
-# which the placement stage fixes them.
-set core_net [$block findNet core_clk]
-if {$core_net eq "NULL"} {
-    error "no net core_clk for the spare flops"
-}
-set group_cells [dict create]
-set index 0
-foreach site $sites {
-    lassign $site x y pitch
-    set group [format "%s_%02d" $spare_prefix $index]
-    incr index
-
+# One group of a mix about a point
+# The cells stand in two rows about the point, widest first, each to the
+# shorter row. Legalization moves them to free sites, after which the
+# placement stage fixes them. Inputs that spare_high_inputs names go to the
+# group's TIEHI, all others to its TIELO.
+proc spare_group_cells {group mix x y clock_net} {
+    global block dbu core_x0 core_y0 row_height site_width row_pieces spare_high_inputs
+    lassign [spare_masters $mix] masters width
     set low_net [odb::dbNet_create $block ${group}_low]
+    set high_net [odb::dbNet_create $block ${group}_high]
     $low_net setSigType SIGNAL
+    $high_net setSigType SIGNAL
     set cells {}
-    foreach {kind cell count} $spare_group {
+    foreach {kind cell count} $mix {
+        set high_pins [expr {[dict exists $spare_high_inputs $kind] ? [dict get $spare_high_inputs $kind] : {}}]
         for {set k 0} {$k < $count} {incr k} {
             set name [expr {$count == 1 ? "${group}_$kind" : "${group}_$kind$k"}]
-            set inst [odb::dbInst_create $block [dict get $spare_masters $kind] $name]
+            set inst [odb::dbInst_create $block [dict get $masters $kind] $name]
             lappend cells $inst
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} {
                     continue
                 }
-                if {$kind eq "tielo" && [$mterm getIoType] eq "OUTPUT"} {
-                    $iterm connect $low_net
+                if {[$mterm getIoType] eq "OUTPUT"} {
+                    if {$kind eq "tielo"} {
+                        $iterm connect $low_net
+                    } elseif {$kind eq "tiehi"} {
+                        $iterm connect $high_net
+                    }
                 } elseif {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-                    $iterm connect $core_net
+                    $iterm connect $clock_net
                 } elseif {[$mterm getIoType] eq "INPUT"} {
-                    $iterm connect $low_net
+                    $iterm connect [expr {[$mterm getName] in $high_pins ? $high_net : $low_net}]
                 }
             }
         }
     }
-    dict set group_cells $group [list $x $y $pitch $cells]
 
     set row [expr {int(($y - $core_y0) / $row_height)}]
     set row_y [list [expr {$core_y0 + $row * $row_height}] [expr {$core_y0 + ($row + 1) * $row_height}]]
@@ -249,7 +272,7 @@ foreach site $sites {
     set sorted [lsort -decreasing -command {apply {{a b} {
         expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
     }}} $cells]
-    set group_x [expr {$core_x0 + round(($x - $group_width / 4.0 - $core_x0) / $site_width) * $site_width}]
+    set group_x [expr {$core_x0 + round(($x - $width / 4.0 - $core_x0) / $site_width) * $site_width}]
     foreach inst $sorted {
         set side [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
         set cy [lindex $row_y $side]
@@ -273,16 +296,116 @@ foreach site $sites {
         lset widths $side [expr {[lindex $widths $side] + [[$inst getMaster] getWidth] / double($dbu)}]
     }
     $low_net setDoNotTouch 1
+    $high_net setDoNotTouch 1
+    return $cells
+}
+
+# Groups on the grid, their flops on core_clk
+set core_net [$block findNet core_clk]
+if {$core_net eq "NULL"} {
+    error "no net core_clk for the spare flops"
+}
+set group_cells [dict create]
+set index 0
+foreach site $sites {
+    lassign $site x y pitch
+    set group [format "%s_%02d" $spare_prefix $index]
+    incr index
+    dict set group_cells $group [list $x $y $pitch [spare_group_cells $group $spare_group $x $y $core_net]]
+}
+
+# Sites on the lane and ring clocks
+# A domain's registers are split along their longer spread into one share
+# for each site. The site goes to the register nearest the median of its
+# share, so that it lands on logic, and out of a keep-out by up to a pitch.
+proc spare_median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {([llength $sorted] - 1) / 2}]]
+}
+set domain_cells [dict create]
+set domain_dropped {}
+foreach {clock tag} $spare_domains {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net on port $clock for its spare flops"
+    }
+    set clock_net [$bterm getNet]
+    set registers {}
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [string match "${spare_prefix}_*" [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {[llength $registers] < $spare_domain_sites} {
+        error "$clock reaches [llength $registers] registers, too few for $spare_domain_sites spare sites"
+    }
+    set xs [lmap point $registers {lindex $point 0}]
+    set ys [lmap point $registers {lindex $point 1}]
+    set spread_x [expr {[spare_quantile $xs 0.95] - [spare_quantile $xs 0.05]}]
+    set spread_y [expr {[spare_quantile $ys 0.95] - [spare_quantile $ys 0.05]}]
+    set registers [lsort -real -index [expr {$spread_x >= $spread_y ? 0 : 1}] $registers]
+    set share [expr {double([llength $registers]) / $spare_domain_sites}]
+    for {set number 0} {$number < $spare_domain_sites} {incr number} {
+        set members [lrange $registers [expr {round($number * $share)}] [expr {round(($number + 1) * $share) - 1}]]
+        set mx [spare_median [lmap point $members {lindex $point 0}]]
+        set my [spare_median [lmap point $members {lindex $point 1}]]
+        set nearest ""
+        foreach point $members {
+            set distance [expr {abs([lindex $point 0] - $mx) + abs([lindex $point 1] - $my)}]
+            if {$nearest eq "" || $distance < [lindex $nearest 2]} {
+                set nearest [list {*}$point $distance]
+            }
+        }
+        lassign $nearest x y
+        set group [format "%s_%s_%02d" $spare_prefix $tag $number]
+        set clear [spare_clear_point $x $y $spare_pitch]
+        if {$clear eq ""} {
+            lappend domain_dropped [list $group $x $y]
+            continue
+        }
+        lassign $clear x y
+        dict set domain_cells $group [list $clock [llength $members] $mx $my $x $y \
+            [spare_group_cells $group $spare_domain_group $x $y $clock_net]]
+    }
+}
+if {[llength $domain_dropped] > 0} {
+    error "no room out of the keep-outs for the spare sites [lmap site $domain_dropped {lindex $site 0}]"
 }
 
 # Report
-set spare_area 0.0
-set spare_count 0
-dict for {group entry} $group_cells {
-    foreach inst [lindex $entry 3] {
+proc spare_cell_area {insts} {
+    global dbu
+    set area 0.0
+    foreach inst $insts {
         set master [$inst getMaster]
-        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        incr spare_count
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+set spare_insts {}
+dict for {group entry} $group_cells {
+    lappend spare_insts {*}[lindex $entry 3]
+}
+dict for {group entry} $domain_cells {
+    lappend spare_insts {*}[lindex $entry 6]
+}
+set spare_area [spare_cell_area $spare_insts]
+set spare_count [llength $spare_insts]
+set high_loads 0
+set low_loads 0
+foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[string match *_high [[$iterm getNet] getName]]} {
+                incr high_loads
+            } elseif {[string match *_low [[$iterm getNet] getName]]} {
+                incr low_loads
+            }
+        }
     }
 }
 set logic_area 0.0
@@ -291,16 +414,25 @@ dict for {bin area} $bins {
 }
 set report [open $report_dir/spare_cells.rpt w]
 puts $report "# Spare cells, inserted after global placement"
-puts $report [format "groups %d, cells %d, area %.1f um2, %.2f%% of %.1f um2 of placed logic" \
-    [dict size $group_cells] $spare_count $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts $report [format "groups %d and domain sites %d, cells %d, area %.1f um2, %.2f%% of %.1f um2 of placed logic" \
+    [dict size $group_cells] [dict size $domain_cells] $spare_count $spare_area \
+    [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 puts $report [format "group width %.3f um in two rows; pitch %.1f um, %.1f um over %s" \
     $group_width $spare_pitch $spare_dense_pitch $spare_dense_modules]
 puts $report [format "dense region %.1f %.1f %.1f %.1f um" {*}$dense_box]
+puts $report "inputs tied high $high_loads, tied low $low_loads"
 puts $report ""
 puts $report [format "%-10s %8s %8s %6s" group x y pitch]
 dict for {group entry} $group_cells {
     lassign $entry x y pitch
     puts $report [format "%-10s %8.2f %8.2f %6.1f" $group $x $y $pitch]
+}
+puts $report ""
+puts $report "# Domain sites, at the register nearest the median of their share"
+puts $report [format "%-14s %-9s %9s %8s %8s %8s %8s" site clock registers median_x median_y x y]
+dict for {group entry} $domain_cells {
+    lassign $entry clock members mx my x y
+    puts $report [format "%-14s %-9s %9d %8.2f %8.2f %8.2f %8.2f" $group $clock $members $mx $my $x $y]
 }
 puts $report ""
 puts $report "# Dropped grid points"
@@ -309,4 +441,5 @@ foreach point $dropped {
     puts $report [format "%8.2f %8.2f  %s" $x $y $reason]
 }
 close $report
-puts "Spare cells: [dict size $group_cells] groups, $spare_count cells, [format %.1f $spare_area] um2"
+puts "Spare cells: [dict size $group_cells] groups and [dict size $domain_cells] domain sites,\
+    $spare_count cells, [format %.1f $spare_area] um2"

@@ -1,7 +1,7 @@
 # Clock skew and insertion delay of chitwan_ipk, one corner of a routed layout
 # Run in openroad with TECH_LEF, CELL_LEFS, MACRO_LEFS, CLOCK_DEF, CLOCK_SPEF,
 # CLOCK_LIBS, CLOCK_CORNER, CLOCK_SDC, CLOCK_NAMES, CLOCK_MAX_SKEW,
-# CLOCK_MAX_LATENCY (ps) and CLOCK_REPORT.
+# CLOCK_MAX_LATENCY (ps), CLOCK_MIN_SPARES and CLOCK_REPORT.
 
 set clock_gate_pattern ICG*
 
@@ -13,7 +13,7 @@ proc fail {message} {
 
 set status [catch {
     foreach name {TECH_LEF CELL_LEFS MACRO_LEFS CLOCK_DEF CLOCK_SPEF CLOCK_LIBS CLOCK_CORNER CLOCK_SDC
-                  CLOCK_NAMES CLOCK_MAX_SKEW CLOCK_MAX_LATENCY CLOCK_REPORT} {
+                  CLOCK_NAMES CLOCK_MAX_SKEW CLOCK_MAX_LATENCY CLOCK_MIN_SPARES CLOCK_REPORT} {
         if {![info exists ::env($name)]} {
             error "$name is not set"
         }
@@ -21,6 +21,7 @@ set status [catch {
     set corner $::env(CLOCK_CORNER)
     set max_skew $::env(CLOCK_MAX_SKEW)
     set max_latency $::env(CLOCK_MAX_LATENCY)
+    set min_spares $::env(CLOCK_MIN_SPARES)
     foreach file [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(CLOCK_DEF) \
                       $::env(CLOCK_SPEF) $::env(CLOCK_LIBS) $::env(CLOCK_SDC)] {
         if {![file readable $file]} {
@@ -127,6 +128,11 @@ set status [catch {
         set rising [llength [all_registers -clock_pins -rise_clock $clock -edge_triggered]]
         if {$all_edges != $rising} {
             fail "$clock has [expr {$all_edges - $rising}] sinks that are no rising-edge registers, which this check does not measure"
+        }
+        if {$spares == 0} {
+            fail "$clock reaches no spare flop at $corner"
+        } elseif {$spares < $min_spares} {
+            fail "$clock reaches $spares spare flops at $corner, fewer than $min_spares"
         }
         if {$registers + $macros == 0} {
             fail "$clock reaches no register or macro at $corner"

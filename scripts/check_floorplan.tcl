@@ -42,6 +42,10 @@ set spare_reach 20.0
 set spare_max_reach 30.0
 set spare_reach_quantile 0.99
 set spare_group_span 10.0
+set spare_domain_kinds {TIELO TIEHI DFF}
+set spare_flop_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk}
+set spare_min_flops 2
+set spare_domain_reach 10.0
 
 set failures {}
 proc fail {message} {
@@ -744,11 +748,13 @@ set status [catch {
     }
 
     # Spare cells
-    # Complete groups, each tight and out of the macro keep-outs, tied to
-    # its own tie-low cell, outputs open, flops on core_clk and in no chain,
-    # fixed in place, and near enough to every other cell. A spare that an
-    # ECO lists in CHECK_SPARES_USED must instead have exactly the listed
-    # connections and drive something from every output.
+    # Complete groups, each tight and out of the macro keep-outs, its
+    # inputs on its own tie-low and tie-high nets as the settings choose,
+    # outputs open, flops on their group's clock and in no chain, fixed in
+    # place, and near enough to every other cell. The domain sites stand
+    # among their clock's registers, and every clock has its spare flops. A
+    # spare that an ECO lists in CHECK_SPARES_USED must instead have exactly
+    # the listed connections and drive something from every output.
     set spares_used [dict create]
     set used_source "no table of used spares"
     if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
@@ -812,12 +818,23 @@ set status [catch {
     set used_cells 0
 
     set spare_groups [dict create]
+    set group_clocks [dict create]
+    set domain_tags [dict create]
+    foreach {clock tag} [setting spare_domains] {
+        dict set domain_tags $tag $clock
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match "${spare_prefix}_*" $name]} {
             continue
         }
-        if {![regexp "^${spare_prefix}_(\\d+)_" $name -> group]} {
+        if {[regexp "^${spare_prefix}_(\\d+)_" $name -> group]} {
+            dict set group_clocks $group core_clk
+        } elseif {[regexp "^${spare_prefix}_(\[a-z\]+\[0-9\]*)_(\\d+)_" $name -> tag number]
+                  && [dict exists $domain_tags $tag]} {
+            set group ${tag}_$number
+            dict set group_clocks $group [dict get $domain_tags $tag]
+        } else {
             fail "spare $name has no group number"
             continue
         }
@@ -826,22 +843,52 @@ set status [catch {
     if {$stage eq "floorplan" && [dict size $spare_groups] > 0} {
         fail "spares are in the floorplan, before placement"
     }
+    set spare_flops [dict create]
+    foreach clock $spare_flop_clocks {
+        dict set spare_flops $clock 0
+    }
+    set tied_low 0
+    set tied_high 0
+    set domain_sites 0
     if {$stage eq "place"} {
-        set spare_mix [dict create]
-        foreach {kind cell count} [setting spare_group] {
-            dict incr spare_mix $cell $count
-        }
-        foreach kind $spare_kinds {
-            set found 0
-            dict for {cell count} $spare_mix {
-                if {[regexp "^($kind)" $cell]} {
-                    set found 1
+        # Mixes and the inputs tied high, by master
+        set mixes [dict create]
+        set high_pins [dict create]
+        foreach {mix_name kinds} [list spare_group $spare_kinds spare_domain_group $spare_domain_kinds] {
+            set mix [dict create]
+            foreach {kind cell count} [setting $mix_name] {
+                dict incr mix $cell $count
+                if {[dict exists [setting spare_high_inputs] $kind]} {
+                    dict set high_pins $cell [dict get [setting spare_high_inputs] $kind]
                 }
             }
-            if {!$found} {
-                fail "the spare group holds no $kind"
+            dict set mixes $mix_name $mix
+            foreach kind $kinds {
+                set found 0
+                dict for {cell count} $mix {
+                    if {[regexp "^($kind)" $cell]} {
+                        set found 1
+                    }
+                }
+                if {!$found} {
+                    fail "the mix $mix_name holds no $kind"
+                }
             }
         }
+
+        # Registers of every clock but the spares, for the domain sites
+        set registers [dict create]
+        foreach inst [$block getInsts] {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match "${spare_prefix}_*" [$inst getName]]
+                || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            dict lappend registers [clock_port [$clock_pin getNet]] \
+                [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        }
+
         set keepout [expr {$halo + [setting pin_channel]}]
         set macro_boxes {}
         foreach inst [concat $eb_insts $state_insts] {
@@ -852,30 +899,58 @@ set status [catch {
         set centres {}
         set spare_cells 0
         dict for {group insts} $spare_groups {
+            set group_clock [dict get $group_clocks $group]
+            set is_domain [expr {$group_clock ne "core_clk"}]
+            set wanted_mix [dict get $mixes [expr {$is_domain ? "spare_domain_group" : "spare_group"}]]
             set mix [dict create]
-            set tie_net ""
+            set low_net NULL
+            set high_net NULL
+            set used_ties {}
             foreach inst $insts {
                 set master [[$inst getMaster] getName]
                 regsub {_ASAP7_75t_.*$} $master {} cell
                 dict incr mix $cell
                 if {[string match TIELO* $master]} {
-                    set tie_net [[$inst findITerm L] getNet]
+                    set low_net [[$inst findITerm L] getNet]
+                } elseif {[string match TIEHI* $master]} {
+                    set high_net [[$inst findITerm H] getNet]
+                } else {
+                    continue
+                }
+                if {[dict exists $spares_used [$inst getName]]} {
+                    lappend used_ties [expr {[string match TIELO* $master] ? "tie-low" : "tie-high"}]
                 }
             }
-            if {$mix ne $spare_mix && [lsort -stride 2 $mix] ne [lsort -stride 2 $spare_mix]} {
-                fail "spare group $group holds {$mix}, not {$spare_mix}"
+            if {[lsort -stride 2 $mix] ne [lsort -stride 2 $wanted_mix]} {
+                fail "spare group $group holds {$mix}, not {$wanted_mix}"
             }
-            if {$tie_net eq "" || $tie_net eq "NULL"} {
+            if {$low_net eq "NULL"} {
                 fail "spare group $group has no tie-low net"
+            }
+            if {$high_net eq "NULL"} {
+                fail "spare group $group has no tie-high net"
+            }
+            if {$low_net eq "NULL" || $high_net eq "NULL"} {
                 continue
             }
-            foreach iterm [$tie_net getITerms] {
-                if {![string match "${spare_prefix}_${group}_*" [[$iterm getInst] getName]]} {
-                    fail "the tie net of spare group $group reaches [[$iterm getInst] getName]"
+            # A tie cell that an ECO uses is held to the table instead.
+            foreach {net title} [list $low_net tie-low $high_net tie-high] {
+                if {$title in $used_ties} {
+                    continue
                 }
-            }
-            if {[llength [$tie_net getBTerms]] > 0} {
-                fail "the tie net of spare group $group reaches a port"
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {![string match "${spare_prefix}_${group}_*" [[$iterm getInst] getName]]} {
+                        fail "the $title net of spare group $group reaches [[$iterm getInst] getName]"
+                    }
+                    incr loads [$iterm isInputSignal]
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    fail "the $title net of spare group $group reaches a port"
+                }
+                if {$loads == 0} {
+                    fail "the $title net of spare group $group drives no input"
+                }
             }
             set x0 1e9
             set y0 1e9
@@ -884,6 +959,8 @@ set status [catch {
             foreach inst $insts {
                 incr spare_cells
                 set name [$inst getName]
+                set master [[$inst getMaster] getName]
+                regsub {_ASAP7_75t_.*$} $master {} cell
                 if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
                     fail "spare $name is [$inst getPlacementStatus], not fixed"
                 }
@@ -901,11 +978,20 @@ set status [catch {
                 if {[dict exists $chained $name]} {
                     fail "spare $name is in scan chain [dict get $chained $name]"
                 }
+
+                # Flops by the clock that reaches them, used or not
+                set clock_pin [$inst findITerm CLK]
+                set flop_clock ""
+                if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+                    set flop_clock [clock_port [$clock_pin getNet]]
+                    if {[dict exists $spare_flops $flop_clock]} {
+                        dict incr spare_flops $flop_clock
+                    }
+                }
+
                 if {[dict exists $spares_used $name]} {
                     incr used_cells
                     set entry [dict get $spares_used $name]
-                    set master [[$inst getMaster] getName]
-                    regsub {_ASAP7_75t_.*$} $master {} cell
                     if {[dict get $entry master] ni [list $master $cell]} {
                         fail "used spare $name is a $master, not [dict get $entry master] as the table gives"
                     }
@@ -948,36 +1034,76 @@ set status [catch {
                     }
                     continue
                 }
+                set high [expr {[dict exists $high_pins $cell] ? [dict get $high_pins $cell] : {}}]
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
+                    set pin [$mterm getName]
                     set net [$iterm getNet]
                     if {[$mterm getSigType] in {POWER GROUND}} {
                         continue
                     }
                     if {[$mterm getIoType] eq "OUTPUT"} {
-                        if {$net ne "NULL" && ![string match TIELO* [[$inst getMaster] getName]]
+                        if {$net ne "NULL" && ![regexp {^TIE(LO|HI)} $master]
                             && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                             fail "spare $name drives [$net getName]"
                         }
-                    } elseif {[$mterm getName] eq "CLK"} {
-                        if {$net eq "NULL" || [clock_port $net] ne "core_clk"} {
-                            fail "spare flop $name is not on core_clk"
+                    } elseif {$pin eq "CLK"} {
+                        if {$flop_clock ne $group_clock} {
+                            fail "spare flop $name is on [expr {$flop_clock eq {} ? {no clock} : $flop_clock}], not $group_clock"
                         }
-                    } elseif {$net eq "NULL" || [$net getId] != [$tie_net getId]} {
-                        fail "spare $name/[$mterm getName] is not on its group's tie net"
+                    } elseif {$net eq "NULL" || [$net getId] ni [list [$low_net getId] [$high_net getId]]} {
+                        fail "spare $name/$pin is on neither tie net of its group"
+                    } elseif {$pin in $high && [$net getId] != [$high_net getId]} {
+                        fail "spare $name/$pin is on the tie-low net, not the tie-high net"
+                    } elseif {$pin ni $high && [$net getId] != [$low_net getId]} {
+                        fail "spare $name/$pin is on the tie-high net, not the tie-low net"
+                    } elseif {$pin in $high} {
+                        incr tied_high
+                    } else {
+                        incr tied_low
                     }
                 }
             }
             if {$x1 - $x0 > $spare_group_span || $y1 - $y0 > $spare_group_span} {
                 fail [format "spare group %s spans %.2f x %.2f um" $group [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
             }
-            lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+            set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+            if {!$is_domain} {
+                lappend centres $centre
+                continue
+            }
+
+            # A domain site stands among its own clock's registers
+            incr domain_sites
+            set nearest 1e9
+            if {[dict exists $registers $group_clock]} {
+                foreach point [dict get $registers $group_clock] {
+                    set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $centre 0])
+                        + abs([lindex $point 1] - [lindex $centre 1]))}]
+                }
+            }
+            if {$nearest > $spare_domain_reach} {
+                fail [format "spare site %s stands %.1f um from the nearest %s register, beyond %.1f um" \
+                    $group $nearest $group_clock $spare_domain_reach]
+            }
         }
         dict for {name entry} $spares_used {
             set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![regexp "^${spare_prefix}_(\\d+)_" $name -> group]
-                || ![dict exists $spare_groups $group] || $inst ni [dict get $spare_groups $group]} {
+            set listed 0
+            dict for {group insts} $spare_groups {
+                if {$inst ne "NULL" && $inst in $insts} {
+                    set listed 1
+                }
+            }
+            if {!$listed} {
                 fail "row [dict get $entry row] of the used spares names $name, which is no spare cell of the layout"
+            }
+        }
+        dict for {clock count} $spare_flops {
+            if {$count == 0} {
+                fail "$clock has no spare flop on its tree"
+            } elseif {$count < $spare_min_flops} {
+                fail "$clock has $count spare flops on its tree, fewer than $spare_min_flops"
             }
         }
 
@@ -1032,8 +1158,10 @@ set status [catch {
     if {$stage eq "place"} {
         puts [format "check_floorplan: utilization %.2f%% without the spares (spare_*), which are %.1f um2" \
             $utilization_without_spares $spare_area]
-        puts [format "check_floorplan: spares %d groups, %d cells, %.1f um2, %.2f%% of the other cells' area" \
-            [dict size $spare_groups] $spare_cells $spare_area $spare_pct]
+        puts [format "check_floorplan: spares %d groups and %d domain sites, %d cells, %.1f um2, %.2f%% of the other cells' area" \
+            [expr {[dict size $spare_groups] - $domain_sites}] $domain_sites $spare_cells $spare_area $spare_pct]
+        puts [format "check_floorplan: spare inputs %d tied low, %d tied high" $tied_low $tied_high]
+        puts "check_floorplan: spare flops by clock [join $spare_flops]"
         puts [format "check_floorplan: spare reach %.1f um for %.0f%% of the cells, %.1f um at most" \
             $reach_quantile [expr {100 * $spare_reach_quantile}] $reach_max]
         puts [format "check_floorplan: spares used %d, unused %d, %s" $used_cells [expr {$spare_cells - $used_cells}] \

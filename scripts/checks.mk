@@ -4,7 +4,8 @@
 # miss or when it cannot run.
 
 .PHONY: checks checks-placed checks-clock-tree checks-gray checks-gray-placed checks-vt checks-vt-placed \
-	checks-m7 checks-utilization checks-scan checks-scan-placed checks-x checks-macro-hold clean-checks \
+	checks-m7 checks-utilization checks-spare-table checks-scan checks-scan-placed checks-x checks-macro-hold \
+	clean-checks \
 	hold-buffers-cts hold-buffers-route
 
 # One check at a time, so that the thread counts below hold.
@@ -32,6 +33,7 @@ CHECK_MAX_SKEW_PS    := 80
 CHECK_MAX_LATENCY_PS := 350
 CHECK_MAX_SPREAD_PS  := 200
 CHECK_MAX_SLVT_PCT   := 32
+CHECK_MIN_SPARE_FLOPS := 2
 
 # Hold slack kept at every SRAM input at FF, beyond what the macro views ask
 CHECK_MACRO_HOLD_MARGIN_PS := 30
@@ -48,8 +50,8 @@ CHECK_SIM_THREADS ?= 4
 CHECK_SIM_TIMEOUT ?= 600
 CHECK_X_PLUSARGS  ?= +test=workload +seed=1
 
-checks: checks-clock-tree checks-gray checks-vt checks-m7 checks-utilization checks-scan checks-x \
-	checks-macro-hold
+checks: checks-clock-tree checks-gray checks-vt checks-m7 checks-utilization checks-spare-table checks-scan \
+	checks-x checks-macro-hold
 
 checks-placed: checks-gray-placed checks-vt-placed checks-scan-placed checks-x
 
@@ -63,7 +65,8 @@ $(CHECKS_DIR)/final.spef: $(FINAL_DEF) $(RCX_RULES) scripts/extract_rc.tcl
 # $(call clock_corner,CORNER,LIBS)
 clock_corner = $(VIEW_ENV) CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(CHECKS_DIR)/final.spef CLOCK_LIBS="$(2)" \
 	CLOCK_CORNER=$(1) CLOCK_SDC=$(SDC_FUNC) CLOCK_NAMES="$(CHECK_CLOCKS)" CLOCK_MAX_SKEW=$(CHECK_MAX_SKEW_PS) \
-	CLOCK_MAX_LATENCY=$(CHECK_MAX_LATENCY_PS) CLOCK_REPORT=$(CHECKS_DIR)/clock_tree/$(1).rpt \
+	CLOCK_MAX_LATENCY=$(CHECK_MAX_LATENCY_PS) CLOCK_MIN_SPARES=$(CHECK_MIN_SPARE_FLOPS) \
+	CLOCK_REPORT=$(CHECKS_DIR)/clock_tree/$(1).rpt \
 	$(CHECK_CORNER_CMD) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree/$(1).log 2>&1
 
 checks-clock-tree: $(CHECKS_DIR)/final.spef
@@ -76,7 +79,7 @@ checks-clock-tree: $(CHECKS_DIR)/final.spef
 	for job in $$ss $$tt $$ff; do wait $$job || status=1; done; \
 	{ echo "# Clock trees of $(FINAL_DEF), extracted, without OCV derates"; echo; \
 	  echo "Skew limit $(CHECK_MAX_SKEW_PS) ps, insertion delay limit $(CHECK_MAX_LATENCY_PS) ps, over every"; \
-	  echo "register and macro clock pin of each clock."; echo; \
+	  echo "register and macro clock pin of each clock, and at least $(CHECK_MIN_SPARE_FLOPS) spare flops on each tree."; echo; \
 	  for corner in SS TT FF; do \
 	    cat $(CHECKS_DIR)/clock_tree/$$corner.rpt 2>/dev/null || { echo "FAIL no result at $$corner"; status=1; }; \
 	  done; \
@@ -160,6 +163,12 @@ checks-utilization: $(CHECKS_DIR)/floorplan_start.log $(CHECKS_DIR)/floorplan_fi
 	$(PYTHON) scripts/floorplan_report.py --kind utilization --start-log $(CHECKS_DIR)/floorplan_start.log \
 		--start-def $(FLOORPLAN_DEF) --final-log $(CHECKS_DIR)/floorplan_final.log --final-def $(FINAL_DEF) \
 		--report $(CHECKS_DIR)/utilization.rpt
+
+# Spare table of the final layout, as the hand-off writes it
+checks-spare-table: $(FINAL_DEF) $(CHECK_SPARES_USED)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_table.py $(FINAL_DEF) $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --clock ,$(CHECK_CLOCKS)) \
+		$(addprefix --used ,$(CHECK_SPARES_USED)) --out $(CHECKS_DIR)/spares.csv
 
 # Scan shift through every chain
 # $(call scan_shift,NETLIST,NAME)

@@ -13,7 +13,10 @@ BANDS = re.compile(r"^check_floorplan: M7 band widths (\S+) um for a ninth of ([
                    r"shapes inside (\d+) fixed and (\d+) routed$")
 SPARE_UTILIZATION = re.compile(r"^check_floorplan: utilization ([\d.]+)% without the spares \((\S+)\), "
                                r"which are ([\d.]+) um2$")
-SPARES = re.compile(r"^check_floorplan: spares (\d+) groups, (\d+) cells, ([\d.]+) um2, ([\d.]+)% of the other cells' area$")
+SPARES = re.compile(r"^check_floorplan: spares (\d+) groups and (\d+) domain sites, (\d+) cells, ([\d.]+) um2, "
+                    r"([\d.]+)% of the other cells' area$")
+SPARE_TIES = re.compile(r"^check_floorplan: spare inputs (\d+) tied low, (\d+) tied high$")
+SPARE_FLOPS = re.compile(r"^check_floorplan: spare flops by clock ((?:\S+ \d+ ?)+)$")
 SPARE_REACH = re.compile(r"^check_floorplan: spare reach ([\d.]+) um for (\d+)% of the cells, ([\d.]+) um at most$")
 SPARE_USE = re.compile(r"^check_floorplan: spares used (\d+), unused (\d+), (.+)$")
 VERDICT = re.compile(r"^check_floorplan: (PASS|FAIL .*|ERROR .*)$")
@@ -35,7 +38,7 @@ def read_log(path):
             continue
         for key, pattern in (("summary", SUMMARY), ("tracks", TRACKS), ("bands", BANDS),
                              ("spare_utilization", SPARE_UTILIZATION), ("spares", SPARES), ("reach", SPARE_REACH),
-                             ("spare_use", SPARE_USE)):
+                             ("spare_use", SPARE_USE), ("spare_ties", SPARE_TIES), ("spare_flops", SPARE_FLOPS)):
             match = pattern.match(line)
             if match:
                 result[key] = match.groups()
@@ -72,15 +75,31 @@ def utilization_report(start, final, names):
     lines.append("holds the start to 46% +- 2%.")
     lines.append("")
     failures = []
-    if "spares" in final and "reach" in final:
-        groups, cells, area, share = final["spares"]
+    if "spares" in final and "reach" in final and "spare_ties" in final:
+        groups, sites, cells, area, share = final["spares"]
         reach, quantile, reach_max = final["reach"]
-        lines.append(f"Spare cells on the final layout: {groups} groups, {cells} cells, {area} um2 ({share}% of the")
-        lines.append(f"other cells' area); {quantile}% of the cells lie within {reach} um of a group, and every")
-        lines.append(f"cell within {reach_max} um.")
+        low, high = final["spare_ties"]
+        lines.append(f"Spare cells on the final layout: {groups} groups and {sites} sites of flops on the lane and")
+        lines.append(f"ring clocks, {cells} cells, {area} um2 ({share}% of the other cells' area); {quantile}% of the")
+        lines.append(f"cells lie within {reach} um of a group, and every cell within {reach_max} um. Of the spare")
+        lines.append(f"inputs, {low} are tied low and {high} high.")
         lines.append("")
+        if int(high) == 0:
+            failures.append("final check: no spare input is tied high")
     elif not final["error"]:
         failures.append("final check: no spare figures")
+    if "spare_flops" in final:
+        words = final["spare_flops"][0].split()
+        counts = dict(zip(words[0::2], (int(word) for word in words[1::2])))
+        lines.append("| Clock | Spare flops on its tree |")
+        lines.append("| --- | ---: |")
+        for clock, count in counts.items():
+            lines.append(f"| {clock} | {count} |")
+            if count == 0 and f"{clock} has no spare flop on its tree" not in final["fails"]:
+                failures.append(f"final check: {clock} has no spare flop on its tree")
+        lines.append("")
+    elif not final["error"]:
+        failures.append("final check: no count of spare flops by clock")
     if "spare_use" in final:
         used, unused, source = final["spare_use"]
         lines.append(f"Spare cells used by an ECO: {used}, unused: {unused} ({source}).")

@@ -64,8 +64,10 @@ def read_chains(path):
 def read_netlist(path, top, spare_prefix):
     ports = []
     cells = set()
+    instances = {}
     spare_flops = []
     in_top = False
+    statement = None
     for line in Path(path).read_text().splitlines():
         module = re.match(r"^\s*module\s+(\S+?)\s*[(;]", line)
         if module:
@@ -73,21 +75,55 @@ def read_netlist(path, top, spare_prefix):
             continue
         if not in_top:
             continue
-        port = PORT_LINE.match(line)
-        if port:
-            width = 1 if port.group(2) is None else int(port.group(2)) - int(port.group(3)) + 1
-            if port.group(3) not in (None, "0"):
-                raise CheckError(f"port {port.group(4)} does not count from bit 0")
-            ports.append((port.group(1), port.group(4), width))
-            continue
-        cell = CELL_LINE.match(line)
-        if cell:
+        if statement is None:
+            port = PORT_LINE.match(line)
+            if port:
+                width = 1 if port.group(2) is None else int(port.group(2)) - int(port.group(3)) + 1
+                if port.group(3) not in (None, "0"):
+                    raise CheckError(f"port {port.group(4)} does not count from bit 0")
+                ports.append((port.group(1), port.group(4), width))
+                continue
+            cell = CELL_LINE.match(line)
+            if not cell:
+                continue
             cells.add(cell.group(1))
             if cell.group(2).startswith(spare_prefix) and re.match(r"S?DFF|SDF", cell.group(1)):
                 spare_flops.append(cell.group(2))
+            statement = [cell.group(1), cell.group(2), ""]
+        statement[2] += line
+        if ");" in line:
+            pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", statement[2]))
+            instances[statement[1]] = (statement[0], pins)
+            statement = None
     if not ports:
         raise CheckError(f"{path} has no module {top} with ports")
-    return ports, cells, spare_flops
+    return ports, cells, instances, spare_flops
+
+
+def clock_ports(instances, models, ports):
+    """A lookup of the input port behind a net, through buffers and inverters."""
+    inputs = {name for direction, name, _ in ports if direction == "input"}
+    drivers = {}
+    fanin = {}
+    for name, (cell, pins) in instances.items():
+        base = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
+        directions = dict(models.get(base, []))
+        for pin, net in pins.items():
+            if directions.get(pin) == "output":
+                drivers[net] = name
+            elif directions.get(pin) == "input":
+                fanin.setdefault(name, []).append(net)
+
+    def port(net):
+        for _ in range(64):
+            if net in inputs:
+                return net
+            driver = drivers.get(net)
+            if driver is None or len(fanin.get(driver, [])) != 1:
+                return None
+            net = fanin[driver][0]
+        return None
+    return port
 
 
 def read_models(paths):
@@ -222,12 +258,22 @@ def testbench(top, ports, chains, patterns, cycles, snapshot, resets, record):
 
 def prepare(args):
     chains = read_chains(args.chains)
-    ports, cells, spare_flops = read_netlist(args.netlist, args.top, args.spare_prefix)
+    ports, cells, instances, spare_flops = read_netlist(args.netlist, args.top, args.spare_prefix)
     chained = {flop for chain in chains.values() for flop in chain["flops"]}
     listed = sorted(chained.intersection(spare_flops))
     if listed:
         raise CheckError(f"spare flop {listed[0]} is in a chain")
     models = read_models(args.cell_model)
+
+    # Spare flops by the clock port that reaches them. Every chain's clock
+    # needs some, so that a fix in its domain finds a register on its tree.
+    port = clock_ports(instances, models, ports)
+    spare_clocks = {clock: 0 for clock in dict.fromkeys(chain["clock"] for chain in chains.values())}
+    for flop in spare_flops:
+        net = instances[flop][1].get("CLK")
+        clock = port(net) if net else None
+        if clock in spare_clocks:
+            spare_clocks[clock] += 1
     widths = {name: width for _, name, width in ports}
     if sorted(chains) != list(range(widths.get("scan_in", 0))) or widths.get("scan_out") != widths.get("scan_in"):
         raise CheckError(f"the chain list has chains {sorted(chains)} for {widths.get('scan_in', 0)} scan inputs")
@@ -249,7 +295,7 @@ def prepare(args):
     (work / "files.f").write_text("\n".join(files) + "\n")
     print(f"scan_shift: {len(chains)} chains, longest {longest}, {cycles} shift cycles at {PERIOD_NS:g} ns")
     return {"chains": chains, "patterns": patterns, "cycles": cycles, "snapshot": snapshot,
-            "spare_flops": spare_flops}
+            "spare_flops": spare_flops, "spare_clocks": spare_clocks}
 
 
 def simulate(args):
@@ -347,7 +393,14 @@ def judge(args, plan):
         lines.append("| {} | {} | {} | {} | {} | {} | {} |".format(*row))
     lines.append("")
     lines.append(f"{len(plan['spare_flops'])} spare flops ({args.spare_prefix}*, found by name) are in no chain and")
-    lines.append("are not shifted.")
+    lines.append("are not shifted. Their clocks, traced from the clock pin to a port:")
+    lines.append("")
+    lines.append("| Clock | Spare flops |")
+    lines.append("| --- | ---: |")
+    for clock, count in plan["spare_clocks"].items():
+        lines.append(f"| {clock} | {count} |")
+        if count == 0:
+            failures.append(f"{clock} has no spare flop on its tree")
     lines.append("")
     for failure in failures:
         lines.append(f"FAIL {failure}")
