@@ -1,9 +1,9 @@
 # Power of the clock network of a placed or routed stage at TT
-# Clock nets toggle at their clocks' rates whatever the workload does, so
-# the clock buffers, the gates and the register clock pins can be judged
-# before routing. Data activity is the timer's default, and the data
-# figures are only printed for reference; the gated branches count as if
-# always open, so gating shows up in the sign-off's figure, not here.
+# Clock nets above the gates toggle at their clocks' rates whatever the
+# workload does, so the tree can be judged before routing. Data activity
+# is the timer's default, which also sets how often a gate passes its
+# clock, so the gated branches and the data figures are only a rough
+# guide; the workload's activity comes with the sign-off's power check.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
