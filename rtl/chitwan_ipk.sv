@@ -282,11 +282,16 @@ module chitwan_ipk #(
   );
 
   // channel state loop and packer
+  logic         compact_valid;
   logic [31:0]  byte_keep;
   logic [3:0]   word1_offset;
   logic [4:0]   word2_offset;
   logic [4:0]   word3_offset;
+  logic         rotate_valid;
+  logic         rotate_emit;
+  logic         rotate_flush;
   logic [4:0]   rotate_length;
+  logic         merge_valid;
   logic         merge_push;
   logic         merge_emit;
   logic         merge_flush;
@@ -304,6 +309,7 @@ module chitwan_ipk #(
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .cancel           (cancel),
+    .scan_en          (scan_en),
     .s0_valid         (s0_valid),
     .s0_chan          (s0_chan),
     .s1_valid         (s1_valid),
@@ -312,11 +318,16 @@ module chitwan_ipk #(
     .s1_count         (s1_count),
     .s1_start         (s1_start),
     .s1_end           (s1_end),
+    .compact_valid    (compact_valid),
     .byte_keep        (byte_keep),
     .word1_offset     (word1_offset),
     .word2_offset     (word2_offset),
     .word3_offset     (word3_offset),
+    .rotate_valid     (rotate_valid),
+    .rotate_emit      (rotate_emit),
+    .rotate_flush     (rotate_flush),
     .rotate_length    (rotate_length),
+    .merge_valid      (merge_valid),
     .merge_push       (merge_push),
     .merge_emit       (merge_emit),
     .merge_flush      (merge_flush),
@@ -332,12 +343,19 @@ module chitwan_ipk #(
     .core_clk         (core_clk),
     .core_reset       (core_reset),
     .cancel           (cancel),
+    .scan_en          (scan_en),
+    .s1_valid         (s1_valid),
     .s1_data          (slot_data),
+    .compact_valid    (compact_valid),
     .byte_keep        (byte_keep),
     .word1_offset     (word1_offset),
     .word2_offset     (word2_offset),
     .word3_offset     (word3_offset),
+    .rotate_valid     (rotate_valid),
+    .rotate_emit      (rotate_emit),
+    .rotate_flush     (rotate_flush),
     .rotate_length    (rotate_length),
+    .merge_valid      (merge_valid),
     .merge_push       (merge_push),
     .merge_emit       (merge_emit),
     .merge_flush      (merge_flush),

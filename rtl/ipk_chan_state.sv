@@ -9,6 +9,7 @@ module ipk_chan_state (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         cancel,
+  input  logic         scan_en,
 
   input  logic         s0_valid,
   input  logic [5:0]   s0_chan,
@@ -19,13 +20,18 @@ module ipk_chan_state (
   input  logic [3:0]   s1_start,
   input  logic [3:0]   s1_end,
 
+  output logic         compact_valid,
   output logic [31:0]  byte_keep,
   output logic [3:0]   word1_offset,
   output logic [4:0]   word2_offset,
   output logic [4:0]   word3_offset,
 
+  output logic         rotate_valid,
+  output logic         rotate_emit,
+  output logic         rotate_flush,
   output logic [4:0]   rotate_length,
 
+  output logic         merge_valid,
   output logic         merge_push,
   output logic         merge_emit,
   output logic         merge_flush,
@@ -238,7 +244,18 @@ module ipk_chan_state (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The younger slot reads these only after a write, so they load only
+  // on one.
+  logic previous_clk;
+
+  ipk_clock_gate u_previous_gate (
+    .clk         (core_clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     previous_channel <= channel5;
     previous_state <= state5;
     previous_residue <= residue_write;
@@ -258,6 +275,39 @@ module ipk_chan_state (
       valid5 <= valid4 & ~cancel;
     end
   end
+
+  // stage clock gates
+  // A stage's registers load only for a live slot. Every reader of them
+  // also waits for that slot's valid bit, and a cancel kills the younger
+  // slots with the older one, so no stale value is used.
+  logic cycle2_clk;
+  logic cycle3_clk;
+  logic cycle4_clk;
+
+  ipk_clock_gate u_cycle2_gate (
+    .clk         (core_clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cycle2_clk)
+  );
+
+  ipk_clock_gate u_cycle3_gate (
+    .clk         (core_clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .gated_clk   (cycle3_clk)
+  );
+
+  ipk_clock_gate u_cycle4_gate (
+    .clk         (core_clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .gated_clk   (cycle4_clk)
+  );
+
+  assign compact_valid = valid2;
+  assign rotate_valid = valid3;
+  assign merge_valid = valid4;
 
   // cycle 1: matches by distance
   logic [5:1] match;
@@ -294,7 +344,7 @@ module ipk_chan_state (
   assign walk_inside = walk(1'b1, s1_start, s1_end, s1_count);
   assign slot_walk = in_packet_before ? walk_inside : walk_outside;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge cycle2_clk) begin
     channel2 <= s1_chan;
     base2 <= base_state;
     in_packet2 <= slot_walk.in_packet_after;
@@ -372,7 +422,7 @@ module ipk_chan_state (
                             : current.holds_end ? current.end_offset
                             : end_absolute[4:0];
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge cycle3_clk) begin
     channel3 <= channel2;
     state3 <= next;
     forward3 <= forward2;
@@ -385,11 +435,24 @@ module ipk_chan_state (
     sequence_number3 <= current.sequence_number;
   end
 
+  assign rotate_emit = emit3;
+  assign rotate_flush = flush3;
+
   // cycle 3: residue bypass
   // The residue was read in cycle 2, so a slot two cycles older is being
   // written now, and the write of one three cycles older came with the read,
-  // which returned the old word.
-  always_ff @(posedge core_clk) begin
+  // which returned the old word. A slot one cycle older hands its residue
+  // over in cycle 4, so this register is not loaded then.
+  logic residue_clk;
+
+  ipk_clock_gate u_residue_gate (
+    .clk         (core_clk),
+    .enable      (valid3 & ~forward3[1]),
+    .test_enable (scan_en),
+    .gated_clk   (residue_clk)
+  );
+
+  always_ff @(posedge residue_clk) begin
     if (forward3[2]) begin
       residue <= residue_write;
     end else if (forward3[3]) begin
@@ -399,7 +462,7 @@ module ipk_chan_state (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge cycle4_clk) begin
     channel4 <= channel3;
     state4 <= state3;
     residue_forward <= forward3[1];

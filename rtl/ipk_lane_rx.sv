@@ -19,9 +19,7 @@ module ipk_lane_rx #(
   input  logic        core_rst_n,
   input  logic        core_reset,
   input  logic        test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */  // no clock gate in this unit, kept for the common port list
   input  logic        scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pop,
   input  logic        read,
   output logic        head_valid,
@@ -161,11 +159,35 @@ module ipk_lane_rx #(
   end
 
   // sideband flops
-  logic [6:0] sideband [64];
+  // Each group of four entries has its own clock gate, opened by a write to
+  // the group. Four entries to a gate cost less clock power than eight,
+  // because a gate's clock pin draws about as much as two or three flops'.
+  localparam int GROUP_BITS = 2;
+  localparam int GROUP_ENTRIES = 1 << GROUP_BITS;
 
-  always_ff @(posedge rx_clk) begin
-    if (write_enable) begin
-      sideband[write_pointer[5:0]] <= {control_in, marker_in, swap_in};
+  // The array keeps one name, because the crossing constraints find the
+  // flops by it. It is packed, so that no tool reads it as a memory with a
+  // write clock for each group.
+  /* verilator lint_off MULTIDRIVEN */  // one process for each entry, on its group's clock
+  logic [63:0][6:0] sideband;
+  /* verilator lint_on MULTIDRIVEN */
+
+  for (genvar group = 0; group < 64 / GROUP_ENTRIES; group++) begin : g_group
+    logic group_clk;
+
+    ipk_clock_gate u_sideband_gate (
+      .clk         (rx_clk),
+      .enable      (write_enable && write_pointer[5:GROUP_BITS] == (6 - GROUP_BITS)'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    for (genvar offset = 0; offset < GROUP_ENTRIES; offset++) begin : g_entry
+      always_ff @(posedge group_clk) begin
+        if (write_pointer[GROUP_BITS-1:0] == GROUP_BITS'(offset)) begin
+          sideband[GROUP_ENTRIES * group + offset] <= {control_in, marker_in, swap_in};
+        end
+      end
     end
   end
 

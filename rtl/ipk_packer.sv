@@ -8,16 +8,23 @@ module ipk_packer (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         cancel,
+  input  logic         scan_en,
 
+  input  logic         s1_valid,
   input  logic [255:0] s1_data,
 
+  input  logic         compact_valid,
   input  logic [31:0]  byte_keep,
   input  logic [3:0]   word1_offset,
   input  logic [4:0]   word2_offset,
   input  logic [4:0]   word3_offset,
 
+  input  logic         rotate_valid,
+  input  logic         rotate_emit,
+  input  logic         rotate_flush,
   input  logic [4:0]   rotate_length,
 
+  input  logic         merge_valid,
   input  logic         merge_push,
   input  logic         merge_emit,
   input  logic         merge_flush,
@@ -36,11 +43,26 @@ module ipk_packer (
 
   logic [255:0] slot_data;
   logic [255:0] compact;
+  logic [255:0] rotated_low;
+  logic [247:0] rotated_high;
   logic [503:0] rotated;
   logic         push;
 
+  // Each wide register loads only for a live slot that will read it. The
+  // enables come straight from the valid and decision flops of the state
+  // loop, so they settle early in the cycle.
+
   // cycle 1: slot words
-  always_ff @(posedge core_clk) begin
+  logic slot_clk;
+
+  ipk_clock_gate u_slot_gate (
+    .clk         (core_clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     slot_data <= s1_data;
   end
 
@@ -61,14 +83,51 @@ module ipk_packer (
                       | ({192'd0, kept[191:128]} << {word2_offset, 3'd0})
                       | ({192'd0, kept[255:192]} << {word3_offset, 3'd0});
 
-  always_ff @(posedge core_clk) begin
+  logic compact_clk;
+
+  ipk_clock_gate u_compact_gate (
+    .clk         (core_clk),
+    .enable      (compact_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compact_clk)
+  );
+
+  always_ff @(posedge compact_clk) begin
     compact <= compact_next;
   end
 
   // cycle 3: rotation behind the residue
-  always_ff @(posedge core_clk) begin
-    rotated <= {248'd0, compact} << {rotate_length, 3'd0};
+  // A flush reads neither half, and only a full segment reads the bytes
+  // past byte 31, which become the new residue.
+  logic [503:0] rotated_next;
+  logic         rotated_low_clk;
+  logic         rotated_high_clk;
+
+  assign rotated_next = {248'd0, compact} << {rotate_length, 3'd0};
+
+  ipk_clock_gate u_rotate_low_gate (
+    .clk         (core_clk),
+    .enable      (rotate_valid & ~rotate_flush),
+    .test_enable (scan_en),
+    .gated_clk   (rotated_low_clk)
+  );
+
+  ipk_clock_gate u_rotate_high_gate (
+    .clk         (core_clk),
+    .enable      (rotate_valid & rotate_emit),
+    .test_enable (scan_en),
+    .gated_clk   (rotated_high_clk)
+  );
+
+  always_ff @(posedge rotated_low_clk) begin
+    rotated_low <= rotated_next[255:0];
   end
+
+  always_ff @(posedge rotated_high_clk) begin
+    rotated_high <= rotated_next[503:256];
+  end
+
+  assign rotated = {rotated_high, rotated_low};
 
   // cycle 4: residue source
   // A slot of the same channel one cycle older is in cycle 5 now, so its
@@ -96,7 +155,24 @@ module ipk_packer (
   // down to byte 0.
   assign remainder = (current >> 8) >> {merge_end_offset, 3'd0};
 
-  always_ff @(posedge core_clk) begin
+  logic residue_write_clk;
+  logic push_clk;
+
+  ipk_clock_gate u_residue_write_gate (
+    .clk         (core_clk),
+    .enable      (merge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (residue_write_clk)
+  );
+
+  ipk_clock_gate u_push_gate (
+    .clk         (core_clk),
+    .enable      (merge_push),
+    .test_enable (scan_en),
+    .gated_clk   (push_clk)
+  );
+
+  always_ff @(posedge residue_write_clk) begin
     if (merge_emit) begin
       residue_write <= rotated[503:256];
     end else if (merge_flush) begin
@@ -106,7 +182,7 @@ module ipk_packer (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge push_clk) begin
     seg_push_data <= merge_flush ? flushed : field;
     seg_push_desc <= merge_descriptor;
   end
