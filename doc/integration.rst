@@ -22,10 +22,17 @@ spares.
 Release 1.2 is a metal-only ECO on the release 1.1 layout: the four ring
 counters saturate at 0xFFFF (the specification, section Releases). Its
 base layers, pins, outline, cell places and clock trees are those of
-release 1.1, and only V1, M2, V2, M3, V3 and M4 differ. ``make handoff``
-writes the release 1.1 views into ``build/handoff/`` and the release 1.2
-views, from the ECO layout, into ``build/eco1/handoff/``, with the same
-file names. Sign-off figures of release 1.2 name run ``record-1.2``.
+release 1.1, and only V1, M2, V2, M3, V3 and M4 differ. Both rebuild from
+commit 23cdff9, whose ``make handoff`` writes their views. Sign-off figures
+of release 1.2 name run ``record-1.2``.
+
+Release 1.3 is a new layout of all layers. It carries the saturating
+counters in its RTL and adds clock gates for power (the specification,
+section Clock gates), spare flops on the lane and ring clocks and a
+tie-high net in every spare group. Its outline, pins, pin order, macro
+places, power grid and M7 bands are those of release 1.1, since the flow
+and floorplan are. Cell places, clock trees, chains and timing are its own,
+and its sign-off figures name run ``record-1.3``.
 
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
@@ -304,7 +311,8 @@ from ``scan_in`` onwards in ``build/pnr/scan_chains.txt``.
 Along a chain the flops behind one clock gate follow each other. Few shift
 paths therefore run between two gated branches of a clock tree, where skew
 and derates would call for hold buffers. In ``rc-1`` the sixteen chains
-step from one clock branch to another 189 times. Which flops a chain holds
+step from one clock branch to another 189 times, and in release 1.3, with
+101 clock gates, 296 times. Which flops a chain holds
 depends on placement, so the chain list belongs to its build.
 
 .. list-table:: Chains of build ``rc-1``
@@ -340,25 +348,26 @@ tabulates.
 Spare cells
 -----------
 
-From release 1.1 the block holds 60 groups of spare cells for metal-only
-fixes, 1,020 cells in all (the specification, section Spare cells). Every
-spare is named ``spare_NN_KIND``, for example ``spare_12_nand20`` or
-``spare_12_dff1``, and is fixed in place and dont_touch. Its inputs are tied
-to the group's own ``TIELOx1`` through the net ``spare_NN_low``, and its
-outputs are open. The two flops of each group are clocked by ``core_clk``
-through the tree and are on no scan chain.
+From release 1.1 the block holds groups of spare cells for metal-only
+fixes (the specification, section Spare cells). Release 1.3 has 60 groups
+and 10 sites, 1,080 cells in all. A group's spares are named
+``spare_NN_KIND``, for example ``spare_12_nand20`` or ``spare_12_dff1``, and a
+site's ``spare_TAG_NN_KIND``, for example ``spare_rx0_00_dff0``. Every spare
+is fixed in place and dont_touch. Its inputs are tied to the group's
+``TIELOx1`` through ``spare_NN_low`` or to its ``TIEHIx1`` through
+``spare_NN_high``, so a fix that needs a constant takes one of these nets,
+and its outputs are open. The two flops of each group are clocked by
+``core_clk`` through the tree, and each of ``rx_clk0`` to ``rx_clk3`` and
+``ring_clk`` has two sites of two flops on its own tree. No spare flop is
+on a scan chain.
 
 ``make handoff`` writes ``chitwan_ipk_spares.csv`` with one row for each
-spare: instance, group, master, place, orientation and what each pin is
-tied to. An ECO uses a spare by cutting its inputs from the tie net and
-wiring them and its output on metal. It then reroutes and re-extracts the
-changed nets and times the block again. The timing models and the SPEF hold
-the spares as they are, with open outputs, so they add no arc.
-
-The release 1.2 ECO uses 106 spares (95 gates and 11 inverters that give a
-constant 1), and 914 stay tied. Its spare table adds the columns ``used``
-and ``use``, the latter the cell's new function, for example
-``u_ring.counter[2] all-ones, bits 9, 10``.
+spare: instance, group, master, place, orientation, what each input is
+tied to, and the clock of each flop. An ECO uses a spare by cutting its
+inputs from the tie net and wiring them and its output on metal. It then
+reroutes and re-extracts the changed nets and times the block again. The
+timing models and the SPEF hold the spares as they are, with open outputs,
+so they add no arc.
 
 Power and routing over the block
 --------------------------------
@@ -381,9 +390,10 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
      - x = 4.836 + 10.88 k, k = 0 to 15 (to 168.036)
 
 The specification limits the block's static IR drop to 3% per rail from
-those pins. The block uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44% and
-40% of the limit) at 32.47 mW on the workload at TT, with the macros at the
-estimated 1.8 mW each (run ``record-1.1``). The drop of the chip's own grid
+those pins. Release 1.3 uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44%
+and 40% of the limit) at 29.55 mW on the workload at TT, with the macros at
+the estimated 1.8 mW each (run ``record-1.3``). The drop is set by the
+macros' assumed power, so it is nearly that of release 1.1 at 32.47 mW. The drop of the chip's own grid
 up to the pins adds to that and must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block

@@ -3,8 +3,8 @@ Chitwan-IPK specification
 
 ``chitwan_ipk`` takes the four SERDES lanes of one 200G lane group and packs
 the bytes of up to 64 channels into 32-byte segments for the packet buffer.
-It is one flat block in ASAP7 with a 1.125 GHz core clock, 42,316 placed
-standard cells, 1,020 of them spares (run ``record-1.1``), and nine SRAM
+It is one flat block in ASAP7 with a 1.125 GHz core clock, 40,854 placed
+standard cells, 1,080 of them spares (run ``record-1.3``), and nine SRAM
 macros. Data flows from west to east. The lanes enter on the west edge,
 segments leave on the east edge, and the ring and the core clock come in on
 the north edge.
@@ -382,6 +382,59 @@ synchronizers' flops have an asynchronous clear and stay off the chains.
 ``test_mode`` bypasses the reset synchronizers so that shift is not
 disturbed.
 
+Clock gates
+~~~~~~~~~~~
+
+Registers that hold their data for many cycles sit behind clock gates, so
+that the clock reaches them only in the cycles that load them. Each gate is
+an ``ipk_clock_gate``, the kit's ``ICGx1``, with its test enable on
+``scan_en``, so every gate is open in ``shift``. Its enable comes from
+flops or from a short term of them, because it must settle a latch's setup
+ahead of the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Opened by
+   * - segment queue entries and output register
+     - 8
+     - a push to the entry, a load of the output
+   * - calendar level-1 and level-2 tables
+     - 18
+     - a write to the table
+   * - lane sideband array, per lane
+     - 16
+     - a write to its group of four entries
+   * - packer ``slot_data``, ``compact``, ``residue_write``
+     - 3
+     - the slot's valid bit in cycles 1, 2 and 4
+   * - packer ``rotated``, lower and upper half
+     - 2
+     - a valid slot in cycle 3 that does not flush, one that emits
+   * - packer ``seg_push_data`` and descriptor
+     - 1
+     - a push
+   * - state loop ``residue``
+     - 1
+     - a valid slot in cycle 3 that takes no residue from cycle 4
+   * - state loop ``previous_*``
+     - 1
+     - a state write
+   * - state loop stage registers of cycles 2, 3 and 4
+     - 3
+     - the slot's valid bit
+
+A gated register keeps a stale value in the cycles it skips. Every reader
+of it waits for the valid bit of the slot that loaded it, and a cancel ends
+every slot in flight at once, so a live slot never reads a skipped value.
+The state macros' write data and read address pins then also hold their
+last value while their enables are low. Release 1.3 added every gate but
+those of the queue and the calendar, which took the standard-cell power of
+the workload run from 16.911 to 12.891 mW with the other measures of that
+release (runs ``base-1.3`` and ``m3-power``).
+
 Resets
 ------
 
@@ -451,8 +504,9 @@ its synchronizer stages: the asynchronous clear of both stages in its own
 domain, and the first stage in each other domain that it resets. The
 registers behind a synchronizer see the reset from its last stage, on their
 own clock. In ``shift`` the bypass also takes each reset pin to the data
-input of every scan flop in those domains, to the calendar's clock-gate
-enables and to the elastic buffers' write enables. While ``scan_en`` is 1 the
+input of every scan flop in those domains, to the enables of the
+calendar's and the lane sideband's clock gates and to the elastic buffers'
+write enables. While ``scan_en`` is 1 the
 flops load ``scan_in``, the gates are held open and no chain reads the
 macros, so these paths carry no bound. A capture mode at chip level, with
 ``test_mode`` 1 and ``scan_en`` 0, would have to time them.
@@ -766,10 +820,10 @@ changes: the core reset clears the counters, a read of a counter's low byte
 copies its high byte into the holding register, and every rejected write
 sets the rejected-write flag, also while counter 3 stands at 0xFFFF.
 
-The RTL in ``rtl/`` stays that of release 1.1, so that the release 1.1
-database still rebuilds from it. The change is a patch in ``eco/``, which
-the build applies to a copy of the RTL, the reference model and the
-testbench.
+The RTL of release 1.2 stayed that of release 1.1, so that the release 1.1
+database still rebuilt from it, and the change was a patch that the build
+applied to a copy of the RTL, the reference model and the testbench. Both
+releases rebuild from commit 23cdff9.
 
 Synthesis merged each counter's event into its ripple incrementer, so the
 ECO gates the incrementer, not the event, which the rejected-write flag
@@ -788,3 +842,13 @@ and everything from V4 up. M1 keeps its shapes because the new V1 pads lie
 inside the cells' M1 pins. M4 changes because every changed net is routed
 again whole, on M2 to M4, and some had M4 segments. The unused spares stay
 tied and dont_touch for the next fix.
+
+Release 1.3 is a new layout of every layer, for less power. Its RTL,
+reference model and testbench carry the saturating counters themselves.
+The outline, pins, pin order, macro places, power grid and M7 bands are
+those of release 1.1. The clock gates of the section Clock gates, hold
+repair with the kit's delay cells and the spare flops on the lane and ring
+clocks are new. Standard-cell power on the workload run at TT fell from
+16.911 mW on the release 1.1 flow with the folded RTL (run ``base-1.3``) to
+12.891 mW (run ``record-1.3``), 23.8% less, against the goal of at least
+20%.

@@ -46,3 +46,10 @@ eco1-d-signoff,signoff all on eco1-d,32,+3.7,0,+4.2,,0,42316,7087,runs/19_releas
 eco1-e,ECO (flow timing): terms shared within 15 um,32,-7.4,-7.4,+13.2,,0,42316,7087,runs/19_release_1_2_eco.rst
 record-1.2,signoff all --record on eco1-e,32,+15.8,0,+4.5,,0,42316,7087,runs/19_release_1_2_eco.rst
 release-1.2,signoff all --release on both configurations,32,+15.8,0,+4.5,,0,42316,7087,runs/20_release_1_2.rst
+base-1.3,signoff all on the release 1.1 flow with the folded RTL,32,+91.4,0,+13.0,0,0,42435,7116,runs/21_release_1_3_base.rst
+checks-base-1.3,own checks on base-1.3,32,,,,,,42435,7116,runs/21_release_1_3_base.rst
+e1-cts,clock trees of BUFx4 and BUFx6f only (flow at the tree stage),32,+22.4,0,+12.1,,,,,runs/22_power_measures.rst
+e2-power,signoff power on hold repair with delay cells,32,+99.7,0,+12.4,0,,,,runs/22_power_measures.rst
+e3-cts,power recovery after the tree (flow after routing),32,+76.0,0,+11.7,0,,,,runs/22_power_measures.rst
+m3-power,signoff power on the clock gates with delay cells and spare sites,32,+76.1,0,+11.6,0,,,,runs/22_power_measures.rst
+record-1.3,signoff all --record,32,+78.8,0,+7.8,0,0,40854,6994,runs/23_release_1_3.rst
