@@ -851,4 +851,4 @@ repair with the kit's delay cells and the spare flops on the lane and ring
 clocks are new. Standard-cell power on the workload run at TT fell from
 16.911 mW on the release 1.1 flow with the folded RTL (run ``base-1.3``) to
 12.891 mW (run ``record-1.3``), 23.8% less, against the goal of at least
-20%.
+20%. Release 1.3 is commit 75a6956, signed off by run ``release-1.3``.

@@ -186,3 +186,66 @@ behind the ``previous_*`` gate, so its clock comes later than the mean by
 about the gate's delay. The flow's hold margins (15 ps, and 30 ps at the
 SRAM inputs) are those of release 1.1. The lane clocks' insertion grew by
 about 32 ps, since each sideband gate adds a stage to its branch.
+
+Release run
+-----------
+
+Release 1.3 is commit 75a6956. We cloned it into a fresh folder beside the
+project's own checkout, with an empty build folder and an empty ``HOME``,
+and ran ``make signoff SIGNOFF_ARGS=--release``. The command rebuilt
+synthesis through GDS and every hand-off view, ran the whole sign-off with
+the release bars, then ``make checks``, ``make ring-bench`` and ``make
+ring-mutants``. We call the run ``release-1.3``. It took 62 minutes: 47 for
+the sign-off, 9.5 for the own checks and the rest for the build. The
+record check held it to the figures of ``record-1.3``, and the routed DEF
+is byte for byte that of ``record-1.3`` (sha256 prefix f5cad4bc0df73f02).
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 49 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  structure    6 of 6 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  electrical   13 of 13 items passed, 351 s
+   PASS  parasitics   3 of 3 items passed, 353 s
+   PASS  corners      11 of 11 items passed, 363 s
+   PASS  slack        42 of 42 items passed, 367 s
+   PASS  lvs          7 of 7 items passed, 367 s
+   PASS  crossings    12 of 12 items passed, 409 s
+   PASS  equiv        6 of 6 items passed, 635 s
+   PASS  exceptions   3 of 3 items passed, 1417 s
+   PASS  constrained  19 of 19 items passed, 1418 s
+   PASS  clocks       40 of 40 items passed, 1418 s
+   PASS  sdc          27 of 27 items passed, 1419 s
+   PASS  power        8 of 8 items passed, 1509 s
+   PASS  bench        20 of 20 items passed, 1529 s
+   PASS  routing      6 of 6 items passed, 1886 s
+   PASS  drc          3 of 3 items passed, 1940 s
+   PASS  coverage     3 of 3 items passed, 1942 s
+   PASS  rtl          6 of 6 items passed, 2033 s
+   PASS  macros       11 of 11 items passed, 2183 s
+   PASS  ir           2 of 2 items passed, 2316 s
+   PASS  gatesim      24 of 24 items passed, 2524 s
+   PASS  mutants      2 of 2 items passed, 2801 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_throughput_gbps=212.3 bench_throughput65_gbps=212.28 synth_cells=35176 die_area_um2=19581 core_area_um2=18366 cell_area_um2=6994.1 wire_length_um=2.862e+05 power_mw=29.549 period_ns=0.88888 setup_slack_ns=0.07882 hold_slack_ns=0.007798 timed_endpoints=46797 exceptions=22 excepted_endpoints=548 max_delays_ns=2.0935 standard_cell_power_mw=12.891
+   SIGNOFF PASS chitwan_ipk: 30 passed; not applicable: frozen, antenna, levels, faults
+   === ci step passed in 568 s: make checks
+   === ci step passed in 2 s: make ring-bench
+   === ci step passed in 4 s: make ring-mutants
+   ci: 4 passed, 0 failed
+
+``make handoff`` had written the release views into ``build/handoff/`` as
+part of the build (GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models
+of both modes at SS, TT and FF, the SDC of both modes, the pin order and
+the spare table), and ``make handoff-compare`` on the same clone matched 32
+of 32 arcs in each functional model and 48 of 48 in each shift model with
+the block's own timing.

@@ -53,3 +53,4 @@ e2-power,signoff power on hold repair with delay cells,32,+99.7,0,+12.4,0,,,,run
 e3-cts,power recovery after the tree (flow after routing),32,+76.0,0,+11.7,0,,,,runs/22_power_measures.rst
 m3-power,signoff power on the clock gates with delay cells and spare sites,32,+76.1,0,+11.6,0,,,,runs/22_power_measures.rst
 record-1.3,signoff all --record,32,+78.8,0,+7.8,0,0,40854,6994,runs/23_release_1_3.rst
+release-1.3,signoff all --release from a clean checkout of 75a6956,32,+78.8,0,+7.8,0,0,40854,6994,runs/23_release_1_3.rst

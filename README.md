@@ -51,9 +51,15 @@ the held high byte, the rejected-write flag with counter 3 at the limit
 and a core reset of saturated counters, and `make ring-mutants` shows that
 copies in which each counter wraps again fail it.
 
-Run `record-1.3`, the whole sign-off of the release 1.3 layout, ended
-**SIGNOFF PASS** with 29 checks passed and wrote its figures into
-`runs/signoff.csv` (`runs/23_release_1_3.rst`).
+Release 1.3 is commit 75a6956 (tag `v1.3`). From a clean checkout of that
+commit with an empty build folder and an empty `HOME`, `make signoff
+SIGNOFF_ARGS=--release` rebuilt synthesis through GDS and every hand-off
+view and ran the whole sign-off with the release bars: run `release-1.3`
+ended **SIGNOFF PASS** with 30 checks passed, the record check holding it
+to the figures of run `record-1.3`, and `make checks`, `make ring-bench`
+and `make ring-mutants` passed in the same command, in 62 minutes. `make
+handoff-compare` then matched every model with the block
+(`runs/23_release_1_3.rst`).
 
 Power in the sign-off's categories (mW):
 
@@ -94,7 +100,8 @@ them, and `eco/README.rst` says which of the ECO's scripts stay on main.
 
 The table gives release 1.3. Every figure comes from run `record-1.3`, the
 whole sign-off of `signoff/chitwan_ipk.toml`, and from `make checks` on the
-same layout, unless the last column names another run.
+same layout, unless the last column names another run. Run `release-1.3`
+gave the same figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -123,7 +130,7 @@ same layout, unless the last column names another run.
 
 ## Status
 
-Release 1.3 is signed off by run `record-1.3`. `signoff/pending` is empty.
+Release 1.3 is signed off (run `release-1.3`, commit 75a6956). `signoff/pending` is empty.
 
 Open, and not judged by the sign-off:
 
