@@ -13,7 +13,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # Kit
+# Exported, so that every script that make runs finds the same platform
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
