@@ -360,8 +360,8 @@ such a fragment is passed on as it came if its hop count was not 0, and
 otherwise dropped.
 
 An error response is given to a write to a locked shadow bank, to a write of
-a level-2 entry beyond ``CAL_L2_DEPTH``, to an address that is not mapped, and
-while the core is in reset. While the ring node itself is in reset,
+a level-2 entry beyond ``CAL_L2_DEPTH``, to a write to a read-only register, to
+an address that is not mapped, and while the core is in reset. While the ring node itself is in reset,
 ``ring_out_valid`` is 0 and nothing is taken from ``ring_in``.
 
 Registers
@@ -390,21 +390,35 @@ Registers
        rejected since the flag was last cleared
    * - ``0x210`` + 2k
      - read
-     - counter k, bits 7 to 0; the read also copies bits 15 to 8 into a
+     - counter k, bits 7 to 0. The read also copies bits 15 to 8 into the
        holding register
    * - ``0x211`` + 2k
      - read
-     - counter k, bits 15 to 8, from the holding register
+     - the holding register
+   * - ``0x218``
+     - read
+     - high-water mark
+   * - ``0x219``
+     - read
+     - 0
 
-Reads of a write-only address return 0 with no error. Reads and writes of
-an address outside this table get an error response, and a read's data is
-then 0. Counters are 16 bits and are cleared by the core reset. From
-release 1.2 a counter saturates: it stops at 0xFFFF, and an event that finds
-it at 0xFFFF leaves it at 0xFFFF. The events themselves are unchanged, so a
-rejected write still sets status bit 2 while counter 3 stands at 0xFFFF, and
-a read of the low byte still copies the high byte into the holding register.
-Release 1.1 and the databases before it wrap to 0 instead (see the
-specification, section Releases):
+Reads of a write-only address return 0 with no error. Every other access
+that the table does not list gets an error response: a read or write of an
+unmapped address, and a write to a read-only address (``0x210`` to
+``0x219``). The data of an error response to a read is 0, and the response
+to a write carries the written byte, as every write response does. A write
+answered with an error while the core is out of reset sets status bit 2 and
+counts in counter 3, and it changes nothing else. So a write to a counter
+address leaves that counter and the holding register as they were. The flag
+and counter 3 show the write before its response leaves the node.
+
+Counters are 16 bits and are cleared by the core reset, not by the ring
+reset. From release 1.2 a counter saturates: it stops at 0xFFFF, and an
+event that finds it at 0xFFFF leaves it at 0xFFFF. The events themselves
+are unchanged, so a rejected write still sets status bit 2 while counter 3
+stands at 0xFFFF, and a read of the low byte still copies the high byte
+into the holding register. Release 1.1 and the databases before it wrap to
+0 instead (see the specification, section Releases).
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +435,77 @@ specification, section Releases):
      - rejected ring writes: every write answered with an error while the core
        is out of reset
 
+Software reads a counter in two accesses: the low byte first, then the high
+byte of the same counter, with no read of another counter's low byte in
+between. The low-byte read copies bits 15 to 8 of the counter into the
+holding register in the same core cycle in which it reads bits 7 to 0, and
+the high-byte read returns that copy. The two bytes therefore form one value
+even while the counter counts. Only a read of a low-byte address loads the
+holding register, so reads of other registers and writes between the two
+accesses do no harm.
+
+There is one holding register for all four counters, and neither reset
+clears it. A high-byte read returns whatever the last low-byte read copied,
+whichever counter it names. For example, with counter 0 at 0x0412 and
+counter 1 at 0x0334, a read of ``0x210`` and then one of ``0x213`` give 0x12
+and 0x04, not 0x03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last low-byte read
+     - High-byte read of counter k returns
+   * - of counter k
+     - bits 15 to 8 of counter k at that read
+   * - of another counter j
+     - bits 15 to 8 of counter j at that read, with no error
+   * - before a core or ring reset
+     - the byte copied before the reset, although the core reset has since
+       cleared the counters
+   * - none since power-up
+     - an unknown byte (X in simulation)
+
+Software that reads counters from more than one thread must keep the two
+accesses of a counter together, for example under one lock, and should read
+a counter again when a core reset falls between its two accesses.
+
 Address ``0x218`` reads the high-water mark: the largest elastic-buffer fill
 seen by the core, over all lanes, since the core reset or the last read of
 ``0x218``, which clears it. ``0x219`` reads 0.
+
+While the core is in reset, the node answers every request at once with an
+error. A request that is still waiting for the core when the reset reaches
+the node is answered with an error too, whether or not the core has carried
+it out. The data of these responses is 0 for a read, and a write's response
+carries the written byte. Requests that arrive during the reset do not reach
+the core, so they are not counted and do not load the holding register, and
+a high-byte read after the reset returns the byte copied before it.
+
+Changes planned for the speed grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The next release, the 1.25 GHz speed grade, will change the RTL of the
+holding register. Error responses during the core reset and writes to the
+read-only addresses stay as described above, because the error bit already
+tells software what happened, and counter 3 is meant to count every rejected
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The holding register also keeps the number of the counter it was
+       copied from and a valid bit, which the core reset clears. A
+       high-byte read of another counter, or with no low-byte read since the
+       core reset, gets an error response with data 0. It is not counted,
+       since counter 3 counts writes only.
+     - Today such a read returns the byte of another counter, a byte copied
+       before the counters were cleared, or an unknown byte after power-up,
+       and nothing in the response shows it. Two threads whose counter reads
+       interleave then get a wrong 16-bit value. The change adds three flops
+       and a two-bit compare, and software that keeps to the order above
+       sees no difference.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -480,8 +562,9 @@ jumps by more than one step while it is running.
      - core: lane N's read pointer cleared and lock dropped; the lane
        relocks at its next marker after both sides are out of reset
    * - ``core_rst_n``
-     - everything on ``core_clk``: lock, calendars (every entry invalid),
-       channel-valid bits, pipeline, queue, counters
+     - everything on ``core_clk`` but the counters' holding register: lock,
+       calendars (every entry invalid), channel-valid bits, pipeline, queue,
+       counters
      - every lane's write side is held in reset until the core is out of
        reset; the ring node answers with an error and abandons a command in
        flight
