@@ -33,13 +33,18 @@ ring-bench:
 	cat $(RING_BENCH_DIR)/ring_bench.rpt; \
 	[ $${#failures[@]} -eq 0 ]
 
-# Mutants: make ring-mutants RING_MUTANTS=FILE runs the edits of FILE
-# instead of the four counters.
-RING_MUTANTS_DIR ?= $(BUILD)/ring_mutants
-RING_MUTANTS     ?=
+# Mutants: the four counters that wrap again and the register edits of
+# RING_REGISTER_MUTANTS. make ring-mutants RING_MUTANTS=FILE runs the edits
+# of FILE alone.
+RING_MUTANTS_DIR      ?= $(BUILD)/ring_mutants
+RING_MUTANTS          ?=
+RING_REGISTER_MUTANTS ?= tests/cases/ring_register_mutants.json
+RING_MUTANTS_JOBS     ?= 4
 
 ring-mutants:
 	$(PYTHON) scripts/ring_mutants.py --rtl $(RING_BENCH_RTL_DIR) --mutated ipk_ring_node.sv \
 		$(addprefix --rtl-file ,$(RING_BENCH_RTL)) --bench $(RING_BENCH_TB) \
-		--simulator "$(SIM_BENCH_CMD) $(RING_BENCH_TOP)" $(if $(RING_MUTANTS),--mutants $(RING_MUTANTS)) \
-		--timeout $(RING_BENCH_TIMEOUT) --work $(RING_MUTANTS_DIR)/work --report $(RING_MUTANTS_DIR)/ring_mutants.rpt
+		--simulator "$(SIM_BENCH_CMD) $(RING_BENCH_TOP)" \
+		$(if $(RING_MUTANTS),--mutants $(RING_MUTANTS),--counters --mutants $(RING_REGISTER_MUTANTS)) \
+		--jobs $(RING_MUTANTS_JOBS) --timeout $(RING_BENCH_TIMEOUT) \
+		--work $(RING_MUTANTS_DIR)/work --report $(RING_MUTANTS_DIR)/ring_mutants.rpt

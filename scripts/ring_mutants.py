@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the RTL in which one ring counter wraps at 0xFFFF again, each run in the ring node testbench."""
+"""Copies of the ring node RTL, each with one edit to its counter registers, run in the ring node testbench."""
 
 import argparse
 import json
@@ -8,6 +8,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SATURATING = "counter_event[k] && counter[k] != 16'hFFFF"
@@ -81,7 +82,10 @@ def main():
     parser.add_argument("--rtl-file", action="append", required=True, help="bench source in the RTL folder, in order")
     parser.add_argument("--bench", action="append", required=True, help="testbench source")
     parser.add_argument("--simulator", required=True, help="command that the sources follow")
-    parser.add_argument("--mutants", help="JSON list of edits (name, what, search, replace) instead of the four counters")
+    parser.add_argument("--mutants", action="append", default=[],
+                        help="JSON list of edits (name, what, search, replace), instead of the four counters")
+    parser.add_argument("--counters", action="store_true", help="the four counters as well as the edits of --mutants")
+    parser.add_argument("--jobs", type=int, default=1, help="copies simulated at once")
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
@@ -97,17 +101,28 @@ def main():
     rows = []
     failures = []
     try:
-        mutants = read_mutants(args.mutants) if args.mutants else default_mutants()
+        mutants = default_mutants() if args.counters or not args.mutants else []
+        for path in args.mutants:
+            mutants += read_mutants(path)
+        names = [mutant["name"] for mutant in mutants]
+        for name in sorted(set(names)):
+            if name == "original" or names.count(name) > 1:
+                raise MutantError(f"mutant name {name} is not unique")
         for bench in benches:
             if not bench.is_file():
                 raise MutantError(f"cannot read {bench}")
         runs = [("original", "unchanged RTL", None)] + [(m["name"], m["what"], m) for m in mutants]
         for name, what, mutant in runs:
-            folder = work / name
-            folder.mkdir()
-            make_copy(Path(args.rtl), folder, args.mutated, mutant)
+            make_copy(Path(args.rtl), work / name, args.mutated, mutant)
+
+        def simulate(run):
+            folder = work / run[0]
             sources = [(folder / "rtl" / source).resolve() for source in args.rtl_file] + benches
-            outcome, detail, seconds = run_bench(folder, command, sources, args.timeout)
+            return run_bench(folder, command, sources, args.timeout)
+
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            outcomes = list(pool.map(simulate, runs))
+        for (name, what, mutant), (outcome, detail, seconds) in zip(runs, outcomes):
             if mutant is None:
                 verdict = "ok" if outcome == "passes" else "FAIL"
             else:
@@ -121,8 +136,7 @@ def main():
     widths = [max(len(row[column]) for row in rows + [("Copy", "Edit", "Result", "Seconds", "")])
               for column in range(4)]
     lines = ["# Ring counter mutants", "",
-             "The testbench must pass on the unchanged RTL and fail on every copy in which a",
-             "counter wraps again.", ""]
+             "The testbench must pass on the unchanged RTL and fail on every mutated copy.", ""]
     for row in [("Copy", "Edit", "Result", "Seconds", "First failure or result")] + rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[4])
     lines.append("")

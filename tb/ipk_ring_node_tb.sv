@@ -1,4 +1,4 @@
-// Unit testbench of the ring node's counters at and past their limit
+// Unit testbench of the ring node's counter registers
 module ipk_ring_node_tb;
 
   localparam real CORE_HALF = 0.44444;
@@ -12,13 +12,19 @@ module ipk_ring_node_tb;
   // registers
   localparam logic [10:0] CONTROL_ADDRESS = 11'h200;
   localparam logic [10:0] COUNTER_ADDRESS = 11'h210;
+  localparam logic [10:0] HIGH_WATER_ADDRESS = 11'h218;
+  localparam logic [10:0] ZERO_ADDRESS = 11'h219;
   localparam logic [10:0] SHADOW_ADDRESS = 11'h125;
   localparam logic [10:0] UNMAPPED_ADDRESS = 11'h3F0;
   localparam logic [7:0]  CLEAR_REJECTED = 8'h02;
   localparam logic [7:0]  TABLE_DATA = 8'h41;
+  localparam logic [7:0]  COUNTER_DATA = 8'h5A;
 
   localparam int COUNTER_LIMIT = 'hFFFF;
   localparam int PAST_LIMIT = 300;
+
+  // Values with four different high bytes, for the holding register
+  localparam int DISTINCT_VALUES [4] = '{'h0412, 'h0334, 'h0256, 'h0178};
 
   localparam string COUNTER_NAMES [4] = '{"segments", "lock losses", "overflow cycles", "rejected writes"};
 
@@ -362,22 +368,143 @@ module ipk_ring_node_tb;
     note($sformatf("rejected-write flag checked with counter 3 at 0x%04h", expected_value(3)));
   endtask
 
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic check_read_error(input logic [10:0] address, input string when);
+    logic [7:0] value;
+    ring_read(address, 1'b1, value);
+    if (value != 8'd0) begin
+      fail($sformatf("error response to the read of 0x%03h %s carries 0x%02h, expected 0", address, when, value));
+    end
+  endtask
+
+  // The response checks the echo of the written byte.
+  task automatic check_write_error(input logic [10:0] address, input logic [7:0] data, input string when);
+    logic [7:0] echo;
+    bit error;
+    ring_access(1'b1, address, data, echo, error);
+    if (error != 1'b1) begin
+      fail($sformatf("write of 0x%02h to 0x%03h %s answered without error", data, address, when));
+    end
+  endtask
+
+  // writes to the read-only addresses
+  // Each is rejected like a write to an unmapped address. The flag is
+  // cleared first, so that the status read shows this write setting it.
+  task automatic check_counter_writes(input string when);
+    for (logic [10:0] address = COUNTER_ADDRESS; address <= ZERO_ADDRESS; address++) begin
+      logic [7:0] data = COUNTER_DATA + 8'(address - COUNTER_ADDRESS);
+      ring_write(CONTROL_ADDRESS, CLEAR_REJECTED, 1'b0);
+      ring_write(address, data, 1'b1);
+      check_status($sformatf("after a write to 0x%03h %s", address, when));
+      check_all($sformatf("after a write to 0x%03h %s", address, when));
+    end
+    note($sformatf("writes to 0x%03h to 0x%03h rejected %s, counter 3 now 0x%04h", COUNTER_ADDRESS,
+      ZERO_ADDRESS, when, expected_value(3)));
+  endtask
+
+  // one holding register for the four counters
+  task automatic check_held_byte(input int k, input logic [7:0] expect_high, input string when);
+    logic [7:0] high;
+    read_high(k, high);
+    if (high != expect_high) begin
+      fail($sformatf("high byte of counter %0d %s reads 0x%02h, expected the held 0x%02h", k, when, high, expect_high));
+    end
+  endtask
+
+  task automatic check_single_holding();
+    logic [7:0] low;
+    logic [7:0] value;
+    logic [7:0] held;
+
+    for (int k = 0; k < 4; k++) begin
+      add_to(k, DISTINCT_VALUES[k]);
+    end
+    check_all("with four different high bytes");
+
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        read_low(first, low);
+        if (low != 8'(expected_value(first))) begin
+          fail($sformatf("low byte of counter %0d reads 0x%02h, expected 0x%02h", first, low,
+            8'(expected_value(first))));
+        end
+        check_held_byte(second, 8'(expected_value(first) >> 8), $sformatf("after the low byte of counter %0d", first));
+      end
+    end
+
+    // Only a read of a low-byte address loads the holding register.
+    read_low(0, low);
+    held = 8'(expected_value(0) >> 8);
+    check_status("between the low and the high byte");
+    for (int address = HIGH_WATER_ADDRESS; address <= ZERO_ADDRESS; address++) begin
+      ring_read(11'(address), 1'b0, value);
+      if (value != 8'd0) begin
+        fail($sformatf("0x%03h reads 0x%02h with no fill, expected 0", address, value));
+      end
+    end
+    check_read_error(UNMAPPED_ADDRESS, "between the low and the high byte");
+    for (int k = 1; k < 4; k++) begin
+      ring_write(COUNTER_ADDRESS + 11'(2 * k), COUNTER_DATA, 1'b1);
+    end
+    ring_write(CONTROL_ADDRESS, CLEAR_REJECTED, 1'b0);
+    for (int k = 3; k >= 0; k--) begin
+      check_held_byte(k, held, "after other reads and writes");
+    end
+
+    // The ring reset leaves the holding register and the counters alone.
+    read_low(2, low);
+    ring_reset_pulse();
+    check_held_byte(0, 8'(expected_value(2) >> 8), "after a ring reset");
+    check_all("after a ring reset");
+    check_status("after a ring reset");
+    note("one holding register serves all four counters and keeps its byte across a ring reset");
+  endtask
+
   // core reset of the saturated counters
+  // The pin falls with the last byte of a read, so the node abandons it. The
+  // requests that follow come while the node sees the core in reset.
   task automatic core_reset_pulse();
     logic [7:0] value;
-    core_rst_n = 1'b0;
-    repeat (4) @(negedge ring_clk);
+    bit error;
+    read_low(2, value);
 
-    // While the core is in reset the node answers every request with an error.
-    ring_read(COUNTER_ADDRESS, 1'b1, value);
+    fork
+      ring_access(1'b0, COUNTER_ADDRESS, 8'd0, value, error);
+      begin
+        repeat (4) @(negedge ring_clk);
+        core_rst_n = 1'b0;
+      end
+    join
+    if (error != 1'b1 || value != 8'd0) begin
+      fail($sformatf("read of 0x%03h cut short by the core reset answered with error %0b and 0x%02h, expected 1 and 0",
+        COUNTER_ADDRESS, error, value));
+    end
+
+    repeat (4) @(negedge ring_clk);
+    check_read_error(COUNTER_ADDRESS, "during the core reset");
+    check_read_error(COUNTER_ADDRESS + 11'd1, "during the core reset");
+    check_read_error(CONTROL_ADDRESS, "during the core reset");
+    check_write_error(COUNTER_ADDRESS + 11'd6, COUNTER_DATA, "during the core reset");
+    check_write_error(SHADOW_ADDRESS, TABLE_DATA, "during the core reset");
     core_rst_n = 1'b1;
     repeat (8) @(negedge ring_clk);
     event_count = '{0, 0, 0, 0};
     rejected_flag = 1'b0;
   endtask
 
+  // Read before any low byte, the high bytes give the byte held from before
+  // the reset.
   task automatic check_after_reset();
     int counts [4] = '{3, 5, 7, 4};
+    for (int k = 0; k < 4; k++) begin
+      check_held_byte(k, 8'hFF, "after the core reset");
+    end
     check_all("after the core reset");
     check_status("after the core reset");
     for (int k = 0; k < 4; k++) begin
@@ -388,7 +515,7 @@ module ipk_ring_node_tb;
       add_events(k, PAST_LIMIT);
     end
     check_all("counting again after the core reset");
-    note("every counter read 0 after the core reset and counted from 0");
+    note("the holding register kept 0xff across the core reset, and every counter read 0 and counted from 0");
   endtask
 
   initial begin
@@ -405,9 +532,12 @@ module ipk_ring_node_tb;
       run_counter(k);
     end
     check_flag_at_limit();
+    check_counter_writes("at the limit");
 
     core_reset_pulse();
     check_after_reset();
+    check_single_holding();
+    check_counter_writes("below the limit");
 
     if (table_writes_seen != table_writes) begin
       fail($sformatf("%0d table writes reached cfg_wr, expected %0d", table_writes_seen, table_writes));
