@@ -54,3 +54,6 @@ e3-cts,power recovery after the tree (flow after routing),32,+76.0,0,+11.7,0,,,,
 m3-power,signoff power on the clock gates with delay cells and spare sites,32,+76.1,0,+11.6,0,,,,runs/22_power_measures.rst
 record-1.3,signoff all --record,32,+78.8,0,+7.8,0,0,40854,6994,runs/23_release_1_3.rst
 release-1.3,signoff all --release from a clean checkout of 75a6956,32,+78.8,0,+7.8,0,0,40854,6994,runs/23_release_1_3.rst
+ring-regs-base,ring-bench ring-mutants on fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
+ring-regs-old,ring-mutants with the testbench of fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
+ring-regs,ring-bench ring-mutants,32,,,,,,,,runs/25_ring_node_registers.rst
