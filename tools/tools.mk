@@ -7,6 +7,8 @@ SIM      ?= poppy
 EQUIV    ?= eqcheck
 OPENROAD ?= openroad
 STA      ?= sta
+YOSYS    ?= yosys
+SBY      ?= sby
 SIGNOFF  ?= signoff
 PYTHON   ?= python3
 
@@ -50,6 +52,11 @@ EQUIV_BUDGET_S ?= 600
 
 .PHONY: eqcheck
 eqcheck: equiv
+
+# Clock-gate equivalence: tools/eqcheck_gates.sh FOLDER for each unit that
+# eqcheck decides (make equiv-gates), with the unit's settings from the
+# environment. tools/gates_synth.tcl synthesizes the candidate.
+EQUIV_GATES_RUN = tools/eqcheck_gates.sh
 
 # Simulation: sources and options follow
 SIM_CMD = $(SIM) sim
