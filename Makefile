@@ -200,6 +200,7 @@ FLOW_LAST ?= place
 include $(FLOW_MK)
 include scripts/checks.mk
 include scripts/ring_bench.mk
+include scripts/gates_equiv.mk
 include scripts/power.mk
 
 all: synth $(FLOW_LAST)
