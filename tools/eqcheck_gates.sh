@@ -101,8 +101,15 @@ for job in claim link; do
     job_status=0
     (cd "$work" && timeout $((GATES_BUDGET_S + 600)) $EQUIV --config job.yaml > run.log 2>&1) || job_status=$?
     seconds=$(($(date +%s) - start))
-    verdict=$(grep -o 'Verdict: .*' "$work/run.log" | tail -1 || true)
-    echo "$GATES_NAME $job: exit $job_status after $seconds s: ${verdict:-no verdict}" >> "$folder/result.txt"
+    grep -o 'Verdict: .*' "$work/run.log" | tail -1 > "$work/verdict.txt" || true
+    case $job_status in
+        0) outcome=equal ;;
+        1) outcome="not equal" ;;
+        2) outcome="no answer within the budget" ;;
+        3|4) outcome="input refused" ;;
+        *) outcome="no run" ;;
+    esac
+    echo "$GATES_NAME $job: $outcome after $seconds s (exit $job_status)" >> "$folder/result.txt"
     [[ $job_status -eq 0 ]] || status=1
 done
 
