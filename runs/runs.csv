@@ -57,3 +57,9 @@ release-1.3,signoff all --release from a clean checkout of 75a6956,32,+78.8,0,+7
 ring-regs-base,ring-bench ring-mutants on fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
 ring-regs-old,ring-mutants with the testbench of fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
 ring-regs,ring-bench ring-mutants,32,,,,,,,,runs/25_ring_node_registers.rst
+gates-eq-core,equivalence of the state loop and packer and queue in one unit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+gates-eq-pipe,equivalence of the state loop and packer unit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+gates-dprove,abc dprove on the state loop and packer miter,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+gates-pdr-0,abc pdr on the state loop and packer miter,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+equiv-gates-0,make equiv-gates targets before their commit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+equiv-gates-1,make equiv-gates at 10c7fc5,32,,,,,,,,runs/24_clock_gate_equivalence.rst
