@@ -158,9 +158,10 @@ early: $(PLACED_DEF)
 early-synth: $(SYN_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST)
 
-# The whole sign-off, the project's own checks and the ring node's testbench
-# with its mutants, from whatever the flow must rebuild; all run to their
-# end, and any failing fails the target. A release run records its figures:
+# The whole sign-off, the project's own checks, the ring node's testbench
+# with its mutants, the source checks at 0.8 ns and the clock-gate
+# equivalence, from whatever the flow must rebuild; all run to their end,
+# and any failing fails the target. A release run records its figures:
 # make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
@@ -169,17 +170,34 @@ signoff: all views
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
 		"$(MAKE) checks" \
 		"$(MAKE) ring-bench" \
-		"$(MAKE) ring-mutants"
+		"$(MAKE) ring-mutants" \
+		"$(MAKE) bench-core800" \
+		"$(MAKE) equiv-gates"
+
+# The source checks with core_clk at 0.8 ns, the next speed grade: the same
+# testbench runs, coverage and mutants, from a copy of design.json
+CORE800_DESIGN := $(BUILD)/core800/design.json
+CORE800_CHECKS ?= design,bench,coverage,mutants
+
+.PHONY: bench-core800
+
+$(CORE800_DESIGN): design.json scripts/design_period.py
+	$(PYTHON) scripts/design_period.py design.json --period-ns 0.8 --out $@
+
+bench-core800: $(CORE800_DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).core800.toml --only $(CORE800_CHECKS) -j 8 --out $(BUILD)/signoff/core800
 
 # Continuous integration: the sign-off's source checks, the ring node's
-# testbench, the flow through placement with its own checks, equivalence of
-# the placed netlist, and the early sign-off of the placed layout
+# testbench, the top-level testbench at 0.8 ns, the flow through placement
+# with its own checks, equivalence of the placed netlist, and the early
+# sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci" \
 		"$(MAKE) ring-bench" \
+		"$(MAKE) bench-core800 CORE800_CHECKS=design,bench" \
 		"$(MAKE) syn-sta" \
 		"$(MAKE) place check-floorplan" \
 		"$(MAKE) equiv" \

@@ -5,12 +5,19 @@ module chitwan_ipk_tb;
   import ipk_ref_pkg::*;
   import ipk_tb_pkg::*;
 
-  localparam real CORE_PERIOD = 0.88888;
+  // The core period comes from +period_ns, which the sign-off adds to every
+  // run, so the same runs serve each speed grade of the core clock.
+  localparam real CORE_PERIOD_DEFAULT = 0.88888;
   // Lane clocks are set in ppm from the nominal 830.08 MHz, so that
   // +100 ppm gives the 1.20458 ns period that timing uses.
   localparam real RX_PERIOD = 1.20470;
   localparam real RING_PERIOD = 4.0;
-  localparam real CORE_HALF = CORE_PERIOD / 2.0;
+
+  // watchdog, 200 us at 1.125 GHz
+  localparam longint WATCHDOG_CYCLES = 225000;
+
+  // Relock comes from markers on the lanes, so its limit is lane time.
+  localparam real RELOCK_LIMIT_NS = 4000.0;
 
   // status bits
   localparam int STATUS_PENDING = 0;
@@ -54,7 +61,9 @@ module chitwan_ipk_tb;
   bit            clocks_on = 1'b0;
   real           rx_half [4] = '{0.6, 0.6, 0.6, 0.6};
   real           rx_phase [4] = '{0.0, 0.0, 0.0, 0.0};
-  real           watchdog_ns = 200000.0;
+  real           core_period = CORE_PERIOD_DEFAULT;
+  real           core_half = CORE_PERIOD_DEFAULT / 2.0;
+  real           watchdog_ns = 0.0;
   ipk_sender     sender;
   ipk_scoreboard scoreboard;
   ipk_random        random;
@@ -105,7 +114,7 @@ module chitwan_ipk_tb;
       real to_core_edge;
       if (late_reset[lane]) begin
         #(0.1);
-        to_core_edge = core_rise_ns + CORE_PERIOD - $realtime;
+        to_core_edge = core_rise_ns + core_period - $realtime;
         if (to_core_edge >= 0.05 && to_core_edge <= 0.25) begin
           rx_rst_n[lane] = 1'b0;
           late_reset[lane] = 1'b0;
@@ -174,10 +183,10 @@ module chitwan_ipk_tb;
     forever begin
       core_clk = 1'b1;
       core_rise_ns = $realtime;
-      edge_ns = edge_ns + CORE_HALF;
+      edge_ns = edge_ns + core_half;
       #(edge_ns - $realtime);
       core_clk = 1'b0;
-      edge_ns = edge_ns + CORE_HALF;
+      edge_ns = edge_ns + core_half;
       #(edge_ns - $realtime);
     end
   end
@@ -256,12 +265,12 @@ module chitwan_ipk_tb;
       end
       if (!offered) begin
         offered = 1'b1;
-        offered_ns = $realtime - CORE_HALF;
+        offered_ns = $realtime - core_half;
         offered_data = seg_data;
         offered_desc = seg_desc;
       end
       if (ready) begin
-        scoreboard.receive(seg_data, seg_desc, $realtime + CORE_HALF, offered_ns);
+        scoreboard.receive(seg_data, seg_desc, $realtime + core_half, offered_ns);
         offered = 1'b0;
       end
     end else if (offered) begin
@@ -269,10 +278,11 @@ module chitwan_ipk_tb;
     end
   end
 
-  initial begin
+  task automatic watchdog();
+    watchdog_ns = real'(WATCHDOG_CYCLES) * core_period;
     #(watchdog_ns);
     bench_fail($sformatf("watchdog: run %s did not finish within %0.0f ns", test_name, watchdog_ns));
-  end
+  endtask
 
   // utility tasks
 
@@ -840,7 +850,7 @@ module chitwan_ipk_tb;
       scoreboard.taken, scoreboard.accepted_full, scoreboard.accepted_flush, scoreboard.accepted_sweep, scoreboard.relocks, sender.generated));
     if (scoreboard.latency_samples > 0) begin
       bench_note($sformatf("latency from slot arrival to seg_valid: %0.3f to %0.3f ns (%0.2f to %0.2f core cycles), %0d samples",
-        scoreboard.latency_min_ns, scoreboard.latency_max_ns, scoreboard.latency_min_ns / CORE_PERIOD, scoreboard.latency_max_ns / CORE_PERIOD,
+        scoreboard.latency_min_ns, scoreboard.latency_max_ns, scoreboard.latency_min_ns / core_period, scoreboard.latency_max_ns / core_period,
         scoreboard.latency_samples));
     end
     if (scoreboard.taken == 0) begin
@@ -857,7 +867,7 @@ module chitwan_ipk_tb;
   // eight core cycles of the block, this spans the lane input register, the
   // buffer write and the pointer synchronizer.
   function automatic real latency_limit();
-    return 8.0 * CORE_PERIOD + 3.0 * RX_PERIOD + 3.0 * CORE_PERIOD;
+    return 8.0 * core_period + 3.0 * RX_PERIOD + 3.0 * core_period;
   endfunction
 
   // runs
@@ -938,7 +948,7 @@ module chitwan_ipk_tb;
     relocks_before = scoreboard.relocks;
     scoreboard.arm($realtime, target + 4 * MARKER_PERIOD + 1, "lone marker and corrupted marker");
     losses++;
-    wait_relock(relocks_before, 4000.0);
+    wait_relock(relocks_before, RELOCK_LIMIT_NS);
     check_lock_words();
     if (scoreboard.lock_marker[$] != target + 5 * MARKER_PERIOD) begin
       bench_fail($sformatf("lock at marker slot %0d after two misses, expected %0d", scoreboard.lock_marker[$], target + 5 * MARKER_PERIOD));
@@ -967,7 +977,7 @@ module chitwan_ipk_tb;
         #(0.3);
         rx_rst_n = 4'b1111;
         scoreboard.search_started();
-        wait_relock(relocks_before, 4000.0);
+        wait_relock(relocks_before, RELOCK_LIMIT_NS);
         check_lock_words();
         if (scoreboard.lock_marker[$] != ((offsets[k] < 0) ? lane_marker : lane_marker + MARKER_PERIOD)) begin
           bench_fail($sformatf("lock at marker slot %0d, expected %0d with the search starting %0d words from the first lane's marker",
@@ -987,7 +997,7 @@ module chitwan_ipk_tb;
       rx_rst_n[lane] = 1'b0;
       wait_lane_slot(lane, lane_marker + 30);
       rx_rst_n[lane] = 1'b1;
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       check_lock_words();
       if (scoreboard.lock_marker[$] != lane_marker + MARKER_PERIOD) begin
         bench_fail($sformatf("lane %0d missed marker slot %0d, lock at %0d, expected %0d",
@@ -1009,7 +1019,7 @@ module chitwan_ipk_tb;
       wait_slot(lane_marker - 260);
       rx_rst_n = 4'b1111;
       scoreboard.search_started();
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       check_lock_words();
       if (scoreboard.lock_marker[$] != lane_marker) begin
         bench_fail($sformatf("lock at marker slot %0d, expected %0d after the lone marker was released", scoreboard.lock_marker[$], lane_marker));
@@ -1072,7 +1082,7 @@ module chitwan_ipk_tb;
       ready_low_left = length;
       scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("seg_ready low for %0d cycles", length));
       core_cycles(length);
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       check_lock_words();
       check_high_water(64, 64);
       core_cycles(1000);
@@ -1116,7 +1126,7 @@ module chitwan_ipk_tb;
       #(0.3);
       rx_rst_n[2] = 1'b1;
       scoreboard.search_started();
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       check_lock_words();
       if (scoreboard.lock_marker[$] != lane_marker) begin
         bench_fail($sformatf("%s: lock at marker slot %0d, expected %0d, the first marker after the lane reset ends",
@@ -1189,7 +1199,7 @@ module chitwan_ipk_tb;
     load_shadow(second);
     wait_locked(40);
     swap_to(second, 1'b0, marker);
-    wait_relock(relocks_before, 4000.0);
+    wait_relock(relocks_before, RELOCK_LIMIT_NS);
     core_cycles(1500);
 
     // core reset right after a swap command
@@ -1205,7 +1215,7 @@ module chitwan_ipk_tb;
     sender.plan_flag(flagged, 4'b1111);
     wait_slot(flagged + 900);
     swap_to(first, 1'b0, marker);
-    wait_relock(relocks_before, 4000.0);
+    wait_relock(relocks_before, RELOCK_LIMIT_NS);
     core_cycles(1500);
     check_counter(COUNT_OVERFLOW, 0, 0, "overflow cycles");
     check_counter(COUNT_LOCK_LOSS, 0, 0, "lock losses since the core reset");
@@ -1415,7 +1425,7 @@ module chitwan_ipk_tb;
 
     set_lanes(random.range(0, 30), random.range(0, 30), random.range(0, 30), random.range(0, 30), ppm);
     shape_all(128, 128, 0, 1, 0, 0);
-    scoreboard.sweep_limit_ns = latency_limit() + 300.0 * CORE_PERIOD;
+    scoreboard.sweep_limit_ns = latency_limit() + 300.0 * core_period;
     for (int c = 0; c < CHANNELS; c++) begin
       channels.push_back(c);
     end
@@ -1797,7 +1807,7 @@ module chitwan_ipk_tb;
     ready_low_left = 300;
     scoreboard.arm($realtime, sender.latest_sent() - 64, "seg_ready low for 300 cycles");
     core_cycles(300);
-    wait_relock(relocks_before, 4000.0);
+    wait_relock(relocks_before, RELOCK_LIMIT_NS);
     check_lock_words();
     core_cycles(1500);
     counter(COUNT_OVERFLOW, overflows);
@@ -1836,7 +1846,7 @@ module chitwan_ipk_tb;
       #(80.0);
       rx_rst_n = 4'b1111;
       scoreboard.search_started();
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       check_lock_words();
       core_cycles(300);
       check_high_water((lane == 0) ? 58 : 16);
@@ -1846,8 +1856,10 @@ module chitwan_ipk_tb;
       ready_low_left = 1000000;
       scoreboard.arm($realtime, sender.latest_sent() - 64, $sformatf("seg_ready low, lane %0d ahead", lane));
       losses++;
-      // the queue is full well before the leading lane
-      core_cycles(40);
+      // The queue fills at the lane rate, so the wait counts slots, not core
+      // cycles. Eight segments took about 28 slots at 0.889 ns and more at
+      // 0.8 ns, where 40 core cycles left the queue one entry short.
+      wait_slot(sender.latest_sent() + 64);
       foreach (offsets[k]) begin
         longint lane_marker = sender.next_marker(sender.last_sent[lane] + 250);
         rx_rst_n = 4'b0000;
@@ -1859,7 +1871,7 @@ module chitwan_ipk_tb;
         check_high_water(64, 64);
       end
       ready_low_left = 0;
-      wait_relock(relocks_before, 4000.0);
+      wait_relock(relocks_before, RELOCK_LIMIT_NS);
       core_cycles(300);
       check_high_water(16);
     end
@@ -1889,7 +1901,7 @@ module chitwan_ipk_tb;
     relocks_before = scoreboard.relocks;
     scoreboard.cut_margin_ns = 12.0;
     scoreboard.arm($realtime, first_bad + MARKER_PERIOD + 1, "two corrupted markers in a row");
-    wait_relock(relocks_before, 4000.0);
+    wait_relock(relocks_before, RELOCK_LIMIT_NS);
     check_lock_words();
     if (scoreboard.lock_marker[$] != first_bad + 2 * MARKER_PERIOD) begin
       bench_fail($sformatf("relock at marker slot %0d, expected %0d", scoreboard.lock_marker[$], first_bad + 2 * MARKER_PERIOD));
@@ -1902,6 +1914,17 @@ module chitwan_ipk_tb;
   // run selection
   initial begin
     int value;
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns < 0.5 || period_ns > 2.0) begin
+        bench_fail($sformatf("core period %0.5f ns is outside 0.5 to 2.0 ns", period_ns));
+      end
+      core_period = period_ns;
+      core_half = period_ns / 2.0;
+    end
+    fork
+      watchdog();
+    join_none
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", value)) begin
       seed = value;
@@ -1910,7 +1933,7 @@ module chitwan_ipk_tb;
     ready_random = new(64'(seed) * 64'd104729 + 64'd5);
     sender = new(64'(seed) * 64'd15485863 + 64'd3);
     scoreboard = new(sender);
-    bench_note($sformatf("run %s, seed %0d", test_name, seed));
+    bench_note($sformatf("run %s, seed %0d, core period %0.5f ns", test_name, seed, core_period));
     case (test_name)
       "workload": run_workload();
       "lock": run_lock();
