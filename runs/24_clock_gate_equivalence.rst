@@ -127,9 +127,13 @@ minutes.
      - all passed
      - 792 s
    * - ``equiv-gates-1``
-     - ``make equiv-gates`` at commit 10c7fc5
+     - ``make equiv-gates`` on the files that main holds as commit 07f7213
      - all passed
      - 589 s
+   * - ``equiv-gates-2``
+     - ``make equiv-gates`` on main at commit 766dd69
+     - all passed
+     - about 10 min
 
 Runs ``gates-eq-core``, ``gates-eq-pipe`` and ``gates-dprove`` used
 scratch wrappers that are the same as the committed test inputs, and
@@ -139,24 +143,26 @@ another 60 s went to asking the checker what stayed open in
 Result
 ------
 
-``make equiv-gates`` at commit 10c7fc5 with an empty ``build/gates`` ran
-every step to its end in 9 min 49 s (run ``equiv-gates-1``). Its summary,
+``make equiv-gates`` on main at commit 766dd69 with an empty
+``build/gates`` ran every step to its end (run ``equiv-gates-2``). Run
+``equiv-gates-1`` had given the same verdicts on the same files before they
+were committed on main, in 9 min 49 s. The summary of ``equiv-gates-2``,
 ``build/gates/summary.rpt``:
 
 .. code-block:: text
 
-   # Clock-gate equivalence at 10c7fc5
-   lane0 claim: equal after 15 s (exit 0)
-   lane0 link: equal after 3 s (exit 0)
-   lane1 claim: equal after 15 s (exit 0)
-   lane1 link: equal after 2 s (exit 0)
-   lane2 claim: equal after 14 s (exit 0)
+   # Clock-gate equivalence at 766dd69
+   lane0 claim: equal after 13 s (exit 0)
+   lane0 link: equal after 2 s (exit 0)
+   lane1 claim: equal after 12 s (exit 0)
+   lane1 link: equal after 1 s (exit 0)
+   lane2 claim: equal after 11 s (exit 0)
    lane2 link: equal after 2 s (exit 0)
-   lane3 claim: equal after 14 s (exit 0)
-   lane3 link: equal after 1 s (exit 0)
-   queue claim: equal after 29 s (exit 0)
-   queue link: equal after 3 s (exit 0)
-   pipe prove: PASS after 470 s, unbounded from reset
+   lane3 claim: equal after 12 s (exit 0)
+   lane3 link: equal after 2 s (exit 0)
+   queue claim: equal after 22 s (exit 0)
+   queue link: equal after 2 s (exit 0)
+   pipe prove: PASS after 416 s, unbounded from reset
    control mutant: fails as it must after 3 s, bounded to 12 cycles
    control pins: fails as it must after 2 s, bounded to 12 cycles
 

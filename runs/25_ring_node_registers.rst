@@ -76,12 +76,16 @@ Runs
 Run ``ring-regs-base`` is ``make ring-bench`` and ``make ring-mutants`` on
 commit fab8aef. Run ``ring-regs-old`` is ``make ring-mutants
 RING_BENCH_TB=build/bench_before/ipk_ring_node_tb.sv
-RING_MUTANTS_DIR=build/ring_mutants_before`` on commit 8032fbf, with the
+RING_MUTANTS_DIR=build/ring_mutants_before`` on commit 08de91a, with the
 testbench of fab8aef (``git show fab8aef:tb/ipk_ring_node_tb.sv``). Run
 ``ring-regs`` is ``make ring-bench``, ``make ring-mutants`` and ``make
 ring-mutants RING_MUTANTS=tests/cases/ring_mutant_unchanged.json
-RING_MUTANTS_DIR=build/ring_mutants_unchanged`` on commit 8032fbf. The
-simulator ran on one thread per copy, at most four copies at once.
+RING_MUTANTS_DIR=build/ring_mutants_unchanged`` on commit 08de91a. The
+simulator ran on one thread per copy, at most four copies at once. Run
+``ring-regs-main`` repeated ``make ring-bench`` and ``make ring-mutants`` on
+commit 99ba176 and gave the same verdicts and failure lines. The first
+three runs were made on the same files before they were committed on main
+as 08de91a.
 
 ``make ring-bench`` in ``ring-regs``:
 
@@ -126,7 +130,7 @@ PASS``.
 
    * - Figure
      - Testbench of fab8aef
-     - Testbench of 8032fbf
+     - Testbench of 08de91a
    * - ``make ring-bench``
      - PASS (``ring-regs-base``)
      - PASS (``ring-regs``)

@@ -57,9 +57,14 @@ release-1.3,signoff all --release from a clean checkout of 75a6956,32,+78.8,0,+7
 ring-regs-base,ring-bench ring-mutants on fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
 ring-regs-old,ring-mutants with the testbench of fab8aef,32,,,,,,,,runs/25_ring_node_registers.rst
 ring-regs,ring-bench ring-mutants,32,,,,,,,,runs/25_ring_node_registers.rst
+ring-regs-main,make ring-bench ring-mutants at 99ba176,32,,,,,,,,runs/25_ring_node_registers.rst
 gates-eq-core,equivalence of the state loop and packer and queue in one unit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
 gates-eq-pipe,equivalence of the state loop and packer unit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
 gates-dprove,abc dprove on the state loop and packer miter,32,,,,,,,,runs/24_clock_gate_equivalence.rst
 gates-pdr-0,abc pdr on the state loop and packer miter,32,,,,,,,,runs/24_clock_gate_equivalence.rst
 equiv-gates-0,make equiv-gates targets before their commit,32,,,,,,,,runs/24_clock_gate_equivalence.rst
-equiv-gates-1,make equiv-gates at 10c7fc5,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+equiv-gates-1,make equiv-gates on the files of 07f7213 before they were on main,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+equiv-gates-2,make equiv-gates at 766dd69,32,,,,,,,,runs/24_clock_gate_equivalence.rst
+core800-1,signoff design bench at core_clk 0.8 ns before the overflow run's wait was fixed,32,,,,,,,,runs/26_testbench_core_period.rst
+tb-889,signoff lock design bench coverage mutants at 766dd69,32,,,,,,,,runs/26_testbench_core_period.rst
+core800-2,make bench-core800 at 766dd69,32,,,,,,,,runs/26_testbench_core_period.rst
