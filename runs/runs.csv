@@ -68,3 +68,5 @@ equiv-gates-2,make equiv-gates at 766dd69,32,,,,,,,,runs/24_clock_gate_equivalen
 core800-1,signoff design bench at core_clk 0.8 ns before the overflow run's wait was fixed,32,,,,,,,,runs/26_testbench_core_period.rst
 tb-889,signoff lock design bench coverage mutants at 766dd69,32,,,,,,,,runs/26_testbench_core_period.rst
 core800-2,make bench-core800 at 766dd69,32,,,,,,,,runs/26_testbench_core_period.rst
+main-1.3,make signoff --release from a clean checkout of 766dd69 with FLOW_HOME unset,32,+78.8,0,+7.8,0,0,40854,6994,runs/27_main_rebuild.rst
+ci-20,.ci/run on a clean checkout of 9c2ebb7,32,,,,,,,,runs/27_main_rebuild.rst

@@ -77,6 +77,52 @@ its figures are for reference. By the power table's classes, the scan flops
 went from 8.953 to 6.181 mW, the clock buffers from 3.061 to 2.663 mW and the
 hold cells from 0.812 to 0.254 mW (`runs/23_release_1_3.rst`).
 
+## Main after release 1.3
+
+Main still builds release 1.3. Since commit 75a6956 no RTL, constraint or
+flow stage has changed, and the testbench, the interface notes and the
+checks around them have. From a clean checkout of commit 766dd69 with an
+empty build folder, an empty `HOME` and `FLOW_HOME` unset, `make signoff
+SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** with 30 checks passed, the
+record check 18 of 18 against `record-1.3`, the routed DEF byte for byte
+that of `record-1.3`, and every step after it passed, in 68 minutes (run
+`main-1.3`, `runs/27_main_rebuild.rst`). Release 1.3 stays the current
+release.
+
+- The top-level testbench takes the core period from the sign-off's
+  `+period_ns`, so the same twelve runs serve the 1.125 GHz part and the
+  1.25 GHz speed grade. `make bench-core800` runs the design, bench,
+  coverage and mutant checks with `core_clk` at 0.8 ns, and `make ci`
+  runs its design and bench checks. The overflow run's wait for a full
+  segment queue now counts lane slots, since 40 core cycles left the queue
+  one entry short at 0.8 ns (`runs/26_testbench_core_period.rst`).
+- The interface notes (section Registers) settle the ring node's holding
+  register, its error responses during the core reset and its writes to
+  the counter addresses, and plan one RTL change for the speed grade: the
+  holding register gets a counter tag and a valid bit, so that a high-byte
+  read that does not follow its own low-byte read answers with an error.
+  The ring node testbench checks all of it, and `make ring-mutants` adds
+  eleven register mutants (`runs/25_ring_node_registers.rst`).
+- `make equiv-gates` proves the gated RTL equal to the ungated RTL of
+  release 1.2 (`runs/24_clock_gate_equivalence.rst`).
+- The Makefile exports `FLOW_HOME`, so its default reaches every script.
+
+| Figure | `core_clk` at 0.88888 ns | `core_clk` at 0.8 ns |
+|---|---|---|
+| bench runs passed | 12 of 12 | 12 of 12 |
+| throughput, workload and 65-byte packets | 212.30 and 212.28 Gb/s | 212.31 and 212.28 Gb/s |
+| deskew run | locked, no overflow, high-water mark 51 | locked, no overflow, high-water mark 51 |
+| latency, slot arrival to `seg_valid` | 9.20 to 12.42 ns | 8.41 to 11.20 ns |
+| RTL simulation of all runs | 26.2 s | 28.7 s |
+| lines and branches | 98.8% and 98.6% | 98.8% and 98.6% |
+| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| run | `tb-889` | `core800-2` |
+
+The testbench and model to be locked for the speed grade are
+`tb/chitwan_ipk_tb.sv`, `tb/ipk_tb_pkg.sv`, `tb/ipk_ring_master.sv`,
+`tb/ipk_ring_node_tb.sv` and `model/ipk_ref_model.sv` as they stand at
+commit 766dd69.
+
 ## Earlier releases
 
 Releases 1.1 and 1.2 rebuild from commit 23cdff9 (tag `v1.2`): `git
@@ -139,19 +185,32 @@ Open, and not judged by the sign-off:
   now sits behind a clock gate and is clocked later than the mean arrival
   that the port's budget counts from. Release 1.1 read +4.1 ps. The flow's
   hold margins are unchanged (`runs/23_release_1_3.rst`).
-- The gated RTL was proved equal to its own netlists, not to the ungated
-  RTL at the outputs: an equivalence run of the two stopped undecided in
-  its 600 s budget, since the state macros' pins now hold stale values in
-  idle cycles. The locked testbench, coverage and mutants passed on it.
+- The gated RTL is proved equal to the ungated RTL of release 1.2 unit by
+  unit, with no depth bound, after a reset of all domains, with `scan_en`
+  and `test_mode` at 0 (`make equiv-gates`, run `equiv-gates-2`). The
+  lanes and the segment queue are proved by the equivalence checker, and
+  the state loop and packer, which it left undecided, by a `pdr` proof of
+  a miter in which the state memories' pins count only under their
+  enables. Not proved: `seg_data` while `seg_valid` is 0 after a reset
+  (it can differ), writes into the state memories during the two forced
+  reset cycles, the memories themselves, gate timing, shift mode and a
+  reset of one domain alone; the whole-block result is argued from the
+  units (`runs/24_clock_gate_equivalence.rst`).
 - The calendar's `seen`, the state loop's `channel_valid` and the ring
   counters (0.26 mW together) stay ungated, and so does `u_laneN.word_in`,
   which loads a new word in every lane cycle.
-- The interface notes leave four points of the ring node open, which the
-  ring node testbench found: the holding register is not cleared by the
-  core reset, it is shared by all four counters, an error response during
-  the core reset carries data 0, and a write to a counter address is
-  rejected and counted by counter 3. The testbench reads only a counter's
-  own pair and does not test the last point.
+- One holding register serves all four ring counters, and neither reset
+  clears it, so a high-byte read that does not follow its own counter's
+  low-byte read returns another counter's byte, or one from before a
+  reset, with no error. The interface notes give software the read order,
+  and the speed grade is to add a counter tag and a valid bit. The ring
+  node testbench does not check the byte after power-up, nor a command
+  that the core carried out just before a core reset
+  (`runs/25_ring_node_registers.rst`).
+- The scoreboard's margins for segments cut by an event or still due at
+  the end stay in ns, so at 0.8 ns they are about 10% looser in core
+  cycles. Gate-level simulation at 0.8 ns was not run
+  (`runs/26_testbench_core_period.rst`).
 - Every figure that rests on the macro views (their timing, power and the
   drop around them) is an estimate, since the views are scaled from the
   kit's fakeram7 figures. The GDS holds the macros as black boxes, and the
@@ -196,12 +255,14 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks, coverage and mutants, the ring node testbench, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: the sign-off's source checks, coverage and mutants, the ring node testbench, the design and bench checks at 0.8 ns, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core800` and `make equiv-gates`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold cells of the tree and routing stages by path class |
-| `make ring-bench`, `make ring-mutants` | the ring node's unit testbench of its counters at and past 0xFFFF, and four RTL copies in which one counter wraps again, each of which must fail it |
+| `make ring-bench`, `make ring-mutants` | the ring node's unit testbench of its counter registers, and fifteen RTL copies that each must fail it: four in which a counter wraps again, and eleven that break the holding register, the error responses or the rejected writes |
+| `make bench-core800` | the sign-off's design, bench, coverage and mutant checks with `core_clk` at 0.8 ns (`CORE800_CHECKS` picks some) |
+| `make equiv-gates` | the proof that the gated RTL equals the ungated RTL of release 1.2, about 10 minutes; needs the clone's history |
 | `make power-table` | the last sign-off's power of each instance by class, unit, clock domain and register group (`POWER_INSTANCES`, `POWER_TABLE`) |
 | `make pnr-clock-power` | power of the clock network of a stage at TT, for judging a tree before routing (`POWER_STAGE=3_cts`) |
 | `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table in `build/handoff/` |
