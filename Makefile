@@ -159,45 +159,55 @@ early-synth: $(SYN_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST)
 
 # The whole sign-off, the project's own checks, the ring node's testbench
-# with its mutants, the source checks at 0.8 ns and the clock-gate
-# equivalence, from whatever the flow must rebuild; all run to their end,
-# and any failing fails the target. A release run records its figures:
-# make signoff SIGNOFF_ARGS=--record
+# with its mutants, the source checks at 0.88888 ns (the 1.125 GHz grade)
+# and the clock-gate equivalence, from whatever the flow must rebuild; all
+# run to their end, and any failing fails the target. A release run records
+# its figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
-signoff: all views
+signoff: all views sdc-limits
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
 		"$(MAKE) checks" \
 		"$(MAKE) ring-bench" \
 		"$(MAKE) ring-mutants" \
-		"$(MAKE) bench-core800" \
+		"$(MAKE) bench-core889" \
 		"$(MAKE) equiv-gates"
 
-# The source checks with core_clk at 0.8 ns, the next speed grade: the same
-# testbench runs, coverage and mutants, from a copy of design.json
-CORE800_DESIGN := $(BUILD)/core800/design.json
-CORE800_CHECKS ?= design,bench,coverage,mutants
+# The source checks with core_clk at 0.88888 ns (1.125 GHz), the first speed
+# grade, which the same layout serves: the same testbench runs, coverage and
+# mutants, from a copy of design.json
+CORE889_DESIGN := $(BUILD)/core889/design.json
+CORE889_CHECKS ?= design,bench,coverage,mutants
 
-.PHONY: bench-core800
+.PHONY: bench-core889 sdc-limits sdc-limits-update
 
-$(CORE800_DESIGN): design.json scripts/design_period.py
-	$(PYTHON) scripts/design_period.py design.json --period-ns 0.8 --out $@
+$(CORE889_DESIGN): design.json scripts/design_period.py
+	$(PYTHON) scripts/design_period.py design.json --period-ns 0.88888 --out $@
 
-bench-core800: $(CORE800_DESIGN)
-	$(SIGNOFF) run signoff/$(DESIGN).core800.toml --only $(CORE800_CHECKS) -j 8 --out $(BUILD)/signoff/core800
+bench-core889: $(CORE889_DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).core889.toml --only $(CORE889_CHECKS) -j 8 --out $(BUILD)/signoff/core889
 
-# Continuous integration: the sign-off's source checks, the ring node's
-# testbench, the top-level testbench at 0.8 ns, the flow through placement
-# with its own checks, equivalence of the placed netlist, and the early
-# sign-off of the placed layout
+# The constraints' figures (sdc/limits.tcl) must equal a fresh run of their
+# generator on the specification's limits
+sdc-limits:
+	$(PYTHON) scripts/gen_sdc_limits.py --check
+
+sdc-limits-update:
+	$(PYTHON) scripts/gen_sdc_limits.py
+
+# Continuous integration: the sign-off's source checks, the constraints'
+# figures, the ring node's testbench, the top-level testbench at 0.88888 ns,
+# the flow through placement with its own checks, equivalence of the placed
+# netlist, and the early sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci" \
+		"$(MAKE) sdc-limits" \
 		"$(MAKE) ring-bench" \
-		"$(MAKE) bench-core800 CORE800_CHECKS=design,bench" \
+		"$(MAKE) bench-core889 CORE889_CHECKS=design,bench" \
 		"$(MAKE) syn-sta" \
 		"$(MAKE) place check-floorplan" \
 		"$(MAKE) equiv" \

@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.88888, "target_ns": 0.88888},
+    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "rx_clk0", "period_ns": 1.20458, "target_ns": 1.20458},
     {"port": "rx_clk1", "period_ns": 1.20458, "target_ns": 1.20458},
     {"port": "rx_clk2", "period_ns": 1.20458, "target_ns": 1.20458},

@@ -62,7 +62,7 @@ $(PNR_DIR)/images/%.png: $(PNR_DIR)/%.def scripts/layout_image.tcl
 
 # Static drop of the grid at typical, with every macro at full access rate,
 # fed at the M9 supply pins; an estimate for sizing the straps
-PNR_MACRO_MW ?= 1.8
+PNR_MACRO_MW ?= 2.0
 PNR_SUPPLY_V ?= 0.7
 
 pnr-ir: $(PNR_DIR)/2_place.def scripts/ir_estimate.tcl

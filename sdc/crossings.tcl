@@ -6,9 +6,11 @@
 # specification's longest crossing delay of 1204.58 ps. Registers are found
 # by their names in the flat netlist (u_lane0.write_gray[3] and so on).
 
-set core_period 888.88
-set lane_period 1204.58
-set ring_bound 1204.58
+# The bounds follow the functional mode's periods in every mode, from the
+# specification's limits (limits.tcl, sourced by the mode's SDC).
+set core_period [lindex [dict get $limits_clock_table(func) core_clk] 0]
+set lane_period [lindex [dict get $limits_clock_table(func) rx_clk0] 0]
+set ring_bound $limits_max_delay
 
 foreach lane {0 1 2 3} {
     set write_gray [get_cells u_lane$lane.write_gray*]

@@ -1,14 +1,9 @@
 # chitwan_ipk, functional mode (ps, fF)
 
-# Clock table: period, setup uncertainty, hold uncertainty
-set clock_table {
-    core_clk {888.88 26.67 8}
-    rx_clk0  {1204.58 36.15 8}
-    rx_clk1  {1204.58 36.15 8}
-    rx_clk2  {1204.58 36.15 8}
-    rx_clk3  {1204.58 36.15 8}
-    ring_clk {4000 120 8}
-}
+# Clock table: period, setup uncertainty and hold uncertainty of each clock,
+# from the specification's limits
+source [file join [file dirname [info script]] limits.tcl]
+set clock_table $limits_clock_table(func)
 
 source [file join [file dirname [info script]] clocks.tcl]
 

@@ -1,14 +1,8 @@
 # chitwan_ipk, scan shift mode (ps, fF)
 
-# Every chain shifts at 250 MHz.
-set clock_table {
-    core_clk {4000 120 8}
-    rx_clk0  {4000 120 8}
-    rx_clk1  {4000 120 8}
-    rx_clk2  {4000 120 8}
-    rx_clk3  {4000 120 8}
-    ring_clk {4000 120 8}
-}
+# Every chain shifts at 250 MHz, as the specification's limits give.
+source [file join [file dirname [info script]] limits.tcl]
+set clock_table $limits_clock_table(shift)
 
 source [file join [file dirname [info script]] clocks.tcl]
 

@@ -14,21 +14,25 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# each SRAM macro at full access rate
+# each SRAM macro at full access rate: 1.8 mW at a 1.125 GHz core clock,
+# scaled with the core clock to 1.25 GHz (1.8 x 1.25 / 1.125); the lane
+# buffers write at the lane clock, so 2.0 mW bounds them from above
 [power.macro_mw]
-ipk_ram_2clk_64x64 = 1.8
-ipk_ram_1r1w_64x64 = 1.8
+ipk_ram_2clk_64x64 = 2.0
+ipk_ram_1r1w_64x64 = 2.0
 
-# longest Gray pointer bound: one rx_clk period at 830.08 MHz + 100 ppm
+# longest Gray pointer bound: one rx_clk period at 830.08 MHz + 100 ppm;
+# pointers captured by core_clk are bounded by one core period
 [timing]
 max_delay_ns = 1.20458
 
-# functional mode
+# functional mode; core_clk at the 1.25 GHz speed grade, setup
+# uncertainty 3% of the period
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.88888
-uncertainty_ns = [0.008, 0.02667]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.024]
 
 [[timing.clock]]
 name = "rx_clk*"
