@@ -14,25 +14,97 @@ class CheckError(Exception):
     pass
 
 
-def read_lef_classes(paths):
+def read_lef(paths):
+    """Each macro's LEF class, and the names of its output pins."""
     classes = {}
+    outputs = {}
     for path in paths:
         macro = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
-            elif len(words) >= 2 and words[0] == "CLASS" and macro is not None:
-                classes[macro] = " ".join(words[1:]).rstrip(" ;")
+                outputs.setdefault(macro, set())
+            elif macro is None:
+                continue
+            elif len(words) >= 2 and words[0] == "CLASS" and pin is None:
+                classes.setdefault(macro, " ".join(words[1:]).rstrip(" ;"))
+            elif len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and pin is not None:
+                if words[1].rstrip(";") == "OUTPUT":
+                    outputs[macro].add(pin)
+            elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
             elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
                 macro = None
     if not classes:
         raise CheckError("no MACRO with a CLASS in the LEF files")
-    return classes
+    return classes, outputs
 
 
-def read_components(path):
-    text = Path(path).read_text()
+def read_nets(text):
+    """Each net's pins as (instance, pin) pairs, ports left out."""
+    match = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.S | re.M)
+    if match is None:
+        raise CheckError("the DEF has no NETS section")
+    nets = []
+    for statement in match.group(2).split(";"):
+        head = statement.split("+", 1)[0]
+        pins = [tuple(pair.split()) for pair in re.findall(r"\(\s*([^()]+?)\s*\)", head)]
+        pins = [pair for pair in pins if len(pair) == 2 and pair[0] != "PIN"]
+        if pins:
+            nets.append(pins)
+    return nets
+
+
+# Pins that do not carry a unit's logic: scan stitching joins units in chain
+# order, and the clock pins belong to the clock tree.
+SKIPPED_PINS = {"SI", "SE", "CLK", "GCLK", "ENA"}
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clkinv_)")
+
+
+def units_of(names, text, masters, outputs):
+    """The RTL unit of every instance. A cell named in a unit (u_lane0. ...)
+    is that unit's. Every other cell takes the unit of the nearest named
+    cell that it drives, through data pins; the clock tree's buffers are
+    their own class, and a cell that drives no named cell is the top's."""
+    unit = {}
+    for name in names:
+        plain = name.replace("\\", "")
+        first = plain.split(".")[0]
+        if CLOCK_TREE.match(plain):
+            unit[name] = "(clock tree)"
+        elif first.startswith("u_") and first != plain:
+            unit[name] = first
+    driver_of = {}
+    loads_of = {}
+    for index, pins in enumerate(read_nets(text)):
+        for inst, pin in pins:
+            if pin in outputs.get(masters.get(inst, ""), set()):
+                driver_of[index] = inst
+            elif pin not in SKIPPED_PINS:
+                loads_of.setdefault(index, []).append(inst)
+    # Walk backwards from the named cells, one level at a time.
+    inputs_of = {}
+    for index, loads in loads_of.items():
+        if index in driver_of:
+            for load in loads:
+                inputs_of.setdefault(load, []).append(driver_of[index])
+    frontier = [name for name in names if name in unit and unit[name] != "(clock tree)"]
+    while frontier:
+        following = []
+        for name in frontier:
+            for driver in inputs_of.get(name, []):
+                if driver not in unit:
+                    unit[driver] = unit[name]
+                    following.append(driver)
+        frontier = following
+    return {name: unit.get(name, "(top)") for name in names}
+
+
+def read_components(text, path):
     match = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if match is None:
         raise CheckError(f"{path} has no COMPONENTS section")
@@ -66,11 +138,16 @@ def kind_of(master, lef_class):
 
 
 def measure(def_path, lef_paths, spare_prefix):
-    classes = read_lef_classes(lef_paths)
+    classes, outputs = read_lef(lef_paths)
+    text = Path(def_path).read_text()
+    components = read_components(text, def_path)
+    units = units_of([name for name, _, _ in components], text,
+                     {name: master for name, master, _ in components}, outputs)
     counts = {"macro": 0, "tap": 0, "fill": 0, "decap": 0, "endcap": 0, "logic": 0, "spare": 0}
     vt_counts = {name: 0 for name in VT_NAMES.values()}
+    by_unit = {}
     unplaced = []
-    for name, master, placed in read_components(def_path):
+    for name, master, placed in components:
         if master not in classes:
             raise CheckError(f"{name} is a {master}, which no LEF defines")
         kind = kind_of(master, classes[master])
@@ -86,7 +163,9 @@ def measure(def_path, lef_paths, spare_prefix):
         if match is None:
             raise CheckError(f"{name} is a {master}, whose threshold flavour is not in its name")
         vt_counts[VT_NAMES[match.group(1)]] += 1
-    return counts, vt_counts, unplaced
+        unit = by_unit.setdefault(units[name], {flavour: 0 for flavour in VT_NAMES.values()})
+        unit[VT_NAMES[match.group(1)]] += 1
+    return counts, vt_counts, by_unit, unplaced
 
 
 def main():
@@ -101,7 +180,7 @@ def main():
     lines = [f"# SLVT share of {args.def_path}", ""]
     failures = []
     try:
-        counts, vt_counts, unplaced = measure(args.def_path, args.lef, args.spare_prefix)
+        counts, vt_counts, by_unit, unplaced = measure(args.def_path, args.lef, args.spare_prefix)
     except (CheckError, OSError) as error:
         failures.append(str(error))
         counts = None
@@ -125,6 +204,19 @@ def main():
         for flavour in ("SLVT", "RVT", "LVT"):
             share = 100.0 * vt_counts[flavour] / logic if logic else 0.0
             lines.append(f"| {flavour} | {vt_counts[flavour]} | {share:.2f}% |")
+        lines.append("")
+        lines.append("By unit: a cell named in a unit is that unit's, and any other takes the")
+        lines.append("unit of the nearest named cell that it drives through data pins. The")
+        lines.append("limit applies to the whole block.")
+        lines.append("")
+        lines.append("| Unit | Cells | SLVT | SLVT share |")
+        lines.append("| --- | ---: | ---: | ---: |")
+        for unit in sorted(by_unit):
+            cells = sum(by_unit[unit].values())
+            slvt = by_unit[unit]["SLVT"]
+            lines.append(f"| {unit} | {cells} | {slvt} | {100.0 * slvt / cells:.2f}% |")
+        if sum(sum(unit.values()) for unit in by_unit.values()) != logic:
+            failures.append("the units' cells do not add up to the counted standard cells")
         lines.append("")
         if unplaced:
             failures.append(f"{len(unplaced)} instances are not placed, the first {unplaced[0]}")

@@ -83,8 +83,8 @@ output_ns = [0.0, 0.240916]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.177776]
-output_ns = [0.0, 0.177776]
+input_ns = [0.0, 0.16]
+output_ns = [0.0, 0.16]
 
 [[timing.port]]
 name = "scan_*"
