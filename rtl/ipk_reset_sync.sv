@@ -35,7 +35,13 @@ module ipk_reset_sync #(
 
   end
 
-  // scan bypass
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Scan bypass. The mux is kept as a cell of its own: at 0.8 ns synthesis
+  // otherwise folds it into the logic that the reset drives, which leaves a
+  // structural path from the asynchronous pin through that logic into the
+  // domain's data registers (redundant while test_mode is 0, but a crossing
+  // that no synchronizer covers).
+  (* keep *) logic bypass_out;
+  assign bypass_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = bypass_out;
 
 endmodule
