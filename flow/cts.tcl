@@ -84,6 +84,7 @@ add_macro_hold_margin
 # Repair
 set start [clock seconds]
 estimate_parasitics -placement
+read_flow_constraints_timed
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
@@ -98,6 +99,7 @@ write_db $out_dir/3_cts.odb
 write_def $out_dir/3_cts.def
 
 estimate_parasitics -placement
+read_flow_constraints_timed
 report_design_area
 write_slack_report $report_dir/timing_cts.rpt "propagated clocks and placement parasitics"
 write_clock_report $report_dir/clocks_cts.rpt "placement parasitics"

@@ -27,7 +27,8 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # Extracted timing before the edit
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/4_eco_before.spef
-read_spef $out_dir/4_eco_before.spef
+read_corner_spef $out_dir/4_eco_before.spef
+read_flow_constraints_timed
 write_slack_report $report_dir/timing_eco_before.rpt "before the ECO, extracted"
 
 # Cells as routed
@@ -119,7 +120,8 @@ write_def $out_dir/4_eco.def
 
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/4_eco.spef
-read_spef $out_dir/4_eco.spef
+read_corner_spef $out_dir/4_eco.spef
+read_flow_constraints_timed
 write_slack_report $report_dir/timing_eco.rpt "after the ECO, extracted"
 write_clock_report $report_dir/clocks_eco.rpt "after the ECO, extracted"
 report_design_area

@@ -47,7 +47,8 @@ write_verilog -remove_cells $physical_cells $out_dir/5_final.v
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/5_final.spef
-read_spef $out_dir/5_final.spef
+read_corner_spef $out_dir/5_final.spef
+read_flow_constraints_timed
 
 write_slack_report $report_dir/timing_final.rpt "final routes, extracted"
 write_clock_report $report_dir/clocks_final.rpt "final routes, extracted"

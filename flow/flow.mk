@@ -76,6 +76,16 @@ pnr-ir: $(PNR_DIR)/2_place.def scripts/ir_estimate.tcl
 POWER_STAGE ?= 3_cts
 POWER_CLOCK_LAYER ?= M5
 
+# Hold at FF from the scan inputs, with the constraints read before and
+# after the parasitics (scripts/port_hold.tcl): make port-hold
+PORT_HOLD_PORTS ?= $(foreach n,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_in[$(n)])
+port-hold: scripts/port_hold.tcl
+	@mkdir -p $(BUILD)/checks
+	$(PNR_LATE_ENV) PORT_HOLD_DB=$(PNR_DIR)/5_final.odb PORT_HOLD_SPEF=$(PNR_DIR)/5_final.spef \
+		PORT_HOLD_PORTS="$(PORT_HOLD_PORTS)" PORT_HOLD_REPORT=$(BUILD)/checks/port_hold.rpt \
+		$(PNR_CMD) scripts/port_hold.tcl
+	@cat $(BUILD)/checks/port_hold.rpt
+
 pnr-clock-power: $(PNR_DIR)/$(POWER_STAGE).def scripts/clock_power.tcl
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
 	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) POWER_DEF=$< POWER_LIBS="$(TT_LIBS)" POWER_SDC=$(PNR_SDC) \
@@ -89,7 +99,7 @@ clean-pnr:
 # Stages after placement: clock trees, routing, ECO, final database, GDS
 # and the views for the top level
 
-.PHONY: cts route eco final gds handoff
+.PHONY: cts route eco final gds handoff port-hold
 
 FLOW_LAST := handoff
 

@@ -31,6 +31,7 @@ set start [clock seconds]
 global_route -congestion_report_file $report_dir/congestion_route.rpt -verbose
 puts "Routing: global route took [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
+read_flow_constraints_timed
 write_slack_report $report_dir/timing_groute_first.rpt "first global route"
 
 # Repair on global routes
@@ -46,6 +47,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 puts "Routing: repair on global routes took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
+read_flow_constraints_timed
 write_slack_report $report_dir/timing_groute.rpt "global routes after repair"
 write_clock_report $report_dir/clocks_groute.rpt "global routes"
 set antenna_count [check_antennas -report_file $report_dir/antenna_groute.rpt]
@@ -95,7 +97,8 @@ write_def $out_dir/4_route.def
 # The timer takes the extracted parasitics only through a SPEF file.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out_dir/4_route.spef
-read_spef $out_dir/4_route.spef
+read_corner_spef $out_dir/4_route.spef
+read_flow_constraints_timed
 write_slack_report $report_dir/timing_route.rpt "detailed routes, extracted"
 write_clock_report $report_dir/clocks_route.rpt "detailed routes, extracted"
 report_design_area

@@ -25,6 +25,26 @@ proc read_flow_constraints {} {
     set_wire_rc -clock -layer $::clock_estimate_layer
 }
 
+# Constraints against timing with wires
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read (Port budgets, in the specification's
+# timing section). Read before the parasitics, it picks that register from
+# arrivals without wires, and its arrival with wires can stand several ps
+# off the mean: the ports' hold and setup were then timed against another
+# reference than sign-off's. So each stage reads the constraints again once
+# its parasitics are in place, and the macro hold margin after them.
+proc read_flow_constraints_timed {} {
+    read_flow_constraints
+    add_macro_hold_margin
+}
+
+# Extracted parasitics, read for each corner
+proc read_corner_spef {file_name} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file_name
+    }
+}
+
 # Hold margin at the macro inputs
 # A clock pin's own uncertainty replaces its clock's, so each macro clock
 # pin gets the largest hold uncertainty of the clock table plus the margin.
