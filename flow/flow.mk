@@ -103,9 +103,10 @@ clean-pnr:
 
 FLOW_LAST := handoff
 
-# The ECO stage runs only when asked (make final PNR_ECO=1); the final
-# database then starts from its result.
-PNR_ECO ?= 0
+# The ECO stage repairs what the extracted routes show and the global
+# routes did not; the final database starts from its result. PNR_ECO=0
+# leaves it out.
+PNR_ECO ?= 1
 PNR_ROUTED_DB = $(PNR_DIR)/$(if $(filter 1,$(PNR_ECO)),4_eco,4_route).odb
 PNR_CLOCK_LAYERS_HOOK ?= tools/hooks/clock_layers.tcl
 PNR_CTS_HOOK ?= tools/hooks/cts_options.tcl

@@ -207,5 +207,11 @@ foreach vt {R L SL} {
 set macro_hold_margin 30
 
 # ECO on the routed database
+# Hold repair on global routes sees estimated wires, and a clock branch can
+# come out slower once extracted: at 0.8 ns (run h1) no rx_clk3 endpoint
+# read under +17.1 ps at FF on global routes, and u_lane3.word_in[0]/SI,
+# behind scan_in[14], read +3.1 ps extracted. The ECO holds every endpoint
+# 12 ps beyond met at both corners, above release 1.3's worst hold at FF
+# (+7.8 ps).
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 12
