@@ -125,6 +125,8 @@ set spare_pitch 20.0
 set spare_dense_pitch 14.0
 set spare_dense_modules {u_packer u_state}
 set spare_min_density 0.05
+# At least release 1.3's 60 groups; further ones fill the largest holes.
+set spare_min_groups 60
 set spare_bin 2.0
 
 # Inputs on the tie-high net, by kind: those inside an AND term, while an

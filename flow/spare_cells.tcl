@@ -76,6 +76,7 @@ proc spare_in_keepout {x y} {
 # Logic density
 # Placed standard-cell area in bins of spare_bin, taps and spares aside
 set bins [dict create]
+set logic_points {}
 set dense_x {}
 set dense_y {}
 foreach inst [$block getInsts] {
@@ -87,6 +88,7 @@ foreach inst [$block getInsts] {
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    lappend logic_points [list $x $y]
     set bin "[expr {int(($x - $core_x0) / $spare_bin)}],[expr {int(($y - $core_y0) / $spare_bin)}]"
     if {[dict exists $bins $bin]} {
         set area [expr {$area + [dict get $bins $bin]}]
@@ -217,6 +219,50 @@ foreach point $points {
         continue
     }
     lappend sites [list $x $y $pitch]
+}
+
+# Groups in the largest holes
+# Where the grids give fewer than spare_min_groups groups, each further
+# group goes to the logic cell farthest from every group (along the
+# routing directions, x plus y), cleared of the
+# keep-outs, so that the count holds and the reach improves where it is
+# worst.
+proc spare_farthest {points sites} {
+    set far ""
+    foreach point $points {
+        lassign $point x y
+        set near ""
+        foreach site $sites {
+            set d [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+            if {$near eq "" || $d < $near} {
+                set near $d
+            }
+        }
+        if {$far eq "" || $near > [lindex $far 2]} {
+            set far [list $x $y $near]
+        }
+    }
+    return $far
+}
+set filled {}
+while {[llength $sites] < $spare_min_groups} {
+    set candidates $logic_points
+    set placed 0
+    while {!$placed && [llength $candidates] > 0} {
+        lassign [spare_farthest $candidates $sites] x y reach
+        set clear [spare_clear_point $x $y [expr {$spare_pitch / 2.0}]]
+        if {$clear ne ""} {
+            lassign $clear x y
+            lappend sites [list $x $y $spare_pitch]
+            lappend filled [list $x $y $reach]
+            set placed 1
+        } else {
+            set candidates [lsearch -all -inline -not -exact $candidates [list $x $y]]
+        }
+    }
+    if {!$placed} {
+        error "no room out of the keep-outs for spare group [llength $sites]"
+    }
 }
 
 # Rows by their origin's height, with each piece's extent and orientation
@@ -435,6 +481,10 @@ dict for {group entry} $domain_cells {
     puts $report [format "%-14s %-9s %9d %8.2f %8.2f %8.2f %8.2f" $group $clock $members $mx $my $x $y]
 }
 puts $report ""
+puts $report "# Groups in the largest holes (x, y, and the farthest cell's x plus y distance before, um)"
+foreach point $filled {
+    puts $report [format "  %7.2f  %7.2f  %6.2f" {*}$point]
+}
 puts $report "# Dropped grid points"
 foreach point $dropped {
     lassign $point x y reason
