@@ -34,11 +34,22 @@ foreach bterm [$block getBTerms] {
     }
     set direction [$bterm getIoType]
     set bare 0
+    set standing {}
     foreach iterm [$net getITerms] {
         if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
             if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
                 set bare 1
+            } else {
+                lappend standing [$iterm getInst]
             }
+        }
+    }
+    # A buffer that placement's repair left at a port stays there: repair
+    # after the tree could otherwise take it out and leave the port bare
+    # (ring_rst_n in run h1).
+    if {!$bare} {
+        foreach inst $standing {
+            $inst setDoNotTouch 1
         }
     }
     if {$bare} {
