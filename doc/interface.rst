@@ -24,7 +24,8 @@ flop before any logic. Every output comes straight from a flop.
    * - ``core_clk``
      - in
      -
-     - Core clock, 1.125 GHz (888.88 ps)
+     - Core clock, 1.25 GHz (800 ps) from release 1.4; the same layout
+       serves the 1.125 GHz part (888.88 ps)
    * - ``core_rst_n``
      - in
      - async
@@ -481,11 +482,12 @@ carries the written byte. Requests that arrive during the reset do not reach
 the core, so they are not counted and do not load the holding register, and
 a high-byte read after the reset returns the byte copied before it.
 
-Changes planned for the speed grade
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Change planned for a later functional release
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The next release, the 1.25 GHz speed grade, will change the RTL of the
-holding register. Error responses during the core reset and writes to the
+Release 1.4, the 1.25 GHz speed grade, changes no function, so the holding
+register stays as described above in it. A later functional release will
+change the RTL of the holding register. Error responses during the core reset and writes to the
 read-only addresses stay as described above, because the error bit already
 tells software what happened, and counter 3 is meant to count every rejected
 write.

@@ -3,11 +3,12 @@ Chitwan-IPK specification
 
 ``chitwan_ipk`` takes the four SERDES lanes of one 200G lane group and packs
 the bytes of up to 64 channels into 32-byte segments for the packet buffer.
-It is one flat block in ASAP7 with a 1.125 GHz core clock, 40,854 placed
-standard cells, 1,080 of them spares (run ``record-1.3``), and nine SRAM
-macros. Data flows from west to east. The lanes enter on the west edge,
-segments leave on the east edge, and the ring and the core clock come in on
-the north edge.
+It is one flat block in ASAP7 with a 1.25 GHz core clock (800 ps), whose
+one layout serves the 1.125 GHz part as well, 41,365 placed standard cells,
+1,080 of them spares (run ``record-1.4``), and nine SRAM macros. Data
+flows from west to east. The lanes enter on the west edge, segments leave
+on the east edge, and the ring and the core clock come in on the north
+edge.
 
 The behaviour at the ports and at the ring registers is defined in the
 interface specification and is not repeated here. This document covers how
@@ -15,6 +16,13 @@ the block is built and why its sizes are what they are.
 
 Rates
 -----
+
+The block comes in two speed grades from one layout: ``core_clk`` at
+1.125 GHz (888.88 ps, releases 1.0 to 1.3) and at 1.25 GHz (800 ps, release
+1.4 on). Sign-off times the faster grade, which covers the slower one. The
+sizes below are derived at 1.125 GHz, where the core has the fewest idle
+cycles; at 1.25 GHz the core reads at most 256 x 1.25 = 320 Gb/s, the lanes
+fill 212.5 / 320 = 0.66 of its cycles and about 34% are idle.
 
 Each lane brings one 64-bit word per ``rx_clkN`` cycle at 830.08 MHz, so the
 four lanes carry 4 x 64 x 0.83008 = 212.5 Gb/s. The core reads at most one
@@ -346,9 +354,9 @@ each period and hold uncertainty is 8 ps on every clock.
      - Setup uncertainty (ps)
      - Domain
    * - ``core_clk``
-     - 1.125 GHz
-     - 888.88
-     - 26.67
+     - 1.25 GHz (1.125 GHz part: 888.88 ps, 26.67 ps)
+     - 800
+     - 24
      - deskew, calendar, state, packer, queue, read side of the elastic
        buffers, core side of the ring node
    * - ``rx_clk0`` .. ``rx_clk3``
@@ -456,10 +464,10 @@ other side has seen the reset:
 
 * The write side clears its write pointer 4 ``rx_clkN`` cycles (4.8 ns)
   after its reset starts. The core sees a lane reset within 3 core cycles
-  (2.7 ns).
-* The read side clears its read pointer 6 ``core_clk`` cycles (5.3 ns) after
-  its reset starts. A lane sees the core reset within 3 ``rx_clkN`` cycles
-  (3.6 ns).
+  (2.7 ns at 1.125 GHz, 2.4 ns at 1.25 GHz).
+* The read side clears its read pointer 6 ``core_clk`` cycles (5.3 ns at
+  1.125 GHz, 4.8 ns at 1.25 GHz) after its reset starts. A lane sees the
+  core reset within 3 ``rx_clkN`` cycles (3.6 ns).
 
 So neither side samples a pointer that jumps while it runs. The ring
 crossing is a four-phase handshake, and both of its ends go idle on either
@@ -493,7 +501,7 @@ Crossings
      - ``ipk_reset_sync`` in each receiving domain
 
 Each Gray bus is bounded by ``set_max_delay -ignore_clock_latency`` of one
-capturing period (888.88 ps into ``core_clk``, 1204.58 ps into ``rx_clkN``)
+capturing period (800 ps into ``core_clk``, 1204.58 ps into ``rx_clkN``)
 with ``set_false_path -hold``. The bit-to-bit arrival spread at the first
 synchronizer stage must stay within 200 ps. Every other crossing keeps a
 bound of at most 1204.58 ps. There is no clock group and no blanket false
@@ -516,7 +524,9 @@ Ports and budgets
 
 Every input is registered before any logic, except ``seg_ready``, and every
 output comes straight from a flop. Budgets count from the mean clock arrival
-at the block's registers.
+at the block's registers. The figures inside the block are those of the
+1.25 GHz grade; at 1.125 GHz the segment ports have 86.2 ps more, and the
+core scan ports 684 ps.
 
 .. list-table::
    :header-rows: 1
@@ -532,19 +542,19 @@ at the block's registers.
    * - ``seg_data``, ``seg_desc``, ``seg_valid`` out
      - ``core_clk``
      - 445
-     - 888.88 - 445 - 26.67 = 417, clock to output and wire
+     - 800 - 445 - 24 = 331, clock to output and wire
    * - ``seg_ready`` in
      - ``core_clk``
      - 445
-     - 888.88 - 445 - 26.67 = 417, less setup
+     - 800 - 445 - 24 = 331, less setup
    * - ``ring_in_*`` in, ``ring_out_*`` out
      - ``ring_clk``
      - 1800
      - 4000 - 1800 - 120 = 2080
    * - ``scan_in``, ``scan_out`` of chains 0 to 10, ``func``
      - ``core_clk``
-     - 177.8
-     - 888.88 - 177.8 - 26.67 = 684
+     - 160 (a fifth of the period)
+     - 800 - 160 - 24 = 616
    * - ``scan_in``, ``scan_out`` of chains 11 to 14, ``func``
      - ``rx_clkN``
      - 240.9
@@ -763,7 +773,8 @@ run at SS. A ``NAND2x1`` at SS adds about 6.4 ps per fF (40 ps input slew),
 and a routed net has about 0.17 fF/um, so a fix net costs about 1.1 ps per
 um. A group every 20 um leaves no cell much more than 20 um from one (half
 the pitch each way), which is about 22 ps of wire. The core paths keep
-some 90 ps of setup slack after routing, so such a fix fits in most paths.
+some 90 ps of setup slack after routing at 1.125 GHz and some 65 ps at
+1.25 GHz, so such a fix fits in most paths.
 The packer and the channel-state loop hold the paths nearest the period
 and the feedback loops that a fix is most likely to touch, so their region
 (the middle 90% of their cells each way) gets a grid of 14 um, about 15 ps.
@@ -771,7 +782,14 @@ Each grid spans its region evenly at no more than its pitch: 9 x 6 points
 over the core and 6 x 3 over the dense region. A point inside a macro halo
 or pin channel, grown by half a group, moves to the nearest edge of it
 within half a pitch, or is dropped. A point whose window holds less than 5%
-logic is dropped, which leaves out the empty north-east corner.
+logic is dropped, which leaves out the empty north-east corner. From
+release 1.4 a layout has at least 60 groups, the count of releases 1.1 to
+1.3: where the grids give fewer, each further group goes to the logic cell
+farthest from every group (x plus y), cleared of the keep-outs like a grid
+point. The grids follow the placement, and at 1.25 GHz the dense region
+stood 1 um further west, over two points of the 20 um grid that earlier
+releases kept, and a window on the east edge held under 5% logic, so the
+grids gave 57 groups and left a cell 30.1 um from the nearest.
 
 In run ``record-1.1`` that gave 60 groups and 1,020 cells, 123.3 um2 or
 1.86% of the other cells' area at placement, within the usual 1.5% to 2%.
@@ -852,3 +870,15 @@ clocks are new. Standard-cell power on the workload run at TT fell from
 16.911 mW on the release 1.1 flow with the folded RTL (run ``base-1.3``) to
 12.891 mW (run ``record-1.3``), 23.8% less, against the goal of at least
 20%. Release 1.3 is commit 75a6956, signed off by run ``release-1.3``.
+
+Release 1.4 is the 1.25 GHz speed grade: ``core_clk`` at 800 ps with 24 ps
+of setup uncertainty, every other limit unchanged, and no function
+changed, so one layout serves the 1.125 GHz and the 1.25 GHz parts. Its
+outline, pins, pin order, macro places, power grid and M7 bands are those
+of release 1.1. The reset synchronizer keeps its scan bypass mux as a cell
+of its own, the flow reads its constraints again once each stage's
+parasitics are in place and repairs hold on the extracted routes, and the
+spare stage places at least 60 groups. Run ``record-1.4`` met setup by
+68.2 ps at SS and hold by 16.6 ps at FF and 44.1 ps at SS, with 13.233 mW
+in standard cells on the workload run at TT against the grade's bar of
+15.03 mW (release 1.3's 13.529 mW scaled by 1.25 / 1.125).

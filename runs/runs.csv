@@ -70,3 +70,7 @@ tb-889,signoff lock design bench coverage mutants at 766dd69,32,,,,,,,,runs/26_t
 core800-2,make bench-core800 at 766dd69,32,,,,,,,,runs/26_testbench_core_period.rst
 main-1.3,make signoff --release from a clean checkout of 766dd69 with FLOW_HOME unset,32,+78.8,0,+7.8,0,0,40854,6994,runs/27_main_rebuild.rst
 ci-20,.ci/run on a clean checkout of 9c2ebb7,32,,,,,,,,runs/27_main_rebuild.rst
+base14,signoff all on release 1.3's RTL and flow at 0.8 ns (1.4-base),32,+75.6,0,+14.1,0,0,40848,7014,runs/28_release_1_4_base.rst
+x1,signoff all with the reset bypass mux kept,32,+71.4,0,+11.1,0,0,40884,7007,runs/29_release_1_4_attempts.rst
+h1,signoff all --record with constraints after parasitics and the ECO stage,32,+65.9,0,+15.2,0,0,,7037,runs/29_release_1_4_attempts.rst
+record-1.4,signoff all --record with at least 60 spare groups and port buffers kept,32,+68.2,0,+16.6,0,0,41365,7036,runs/29_release_1_4_attempts.rst

@@ -1,20 +1,20 @@
 name,figure,value
 chitwan_ipk,bench_throughput65_gbps,212.28
-chitwan_ipk,bench_throughput_gbps,212.3
-chitwan_ipk,cell_area_um2,6994.11
+chitwan_ipk,bench_throughput_gbps,212.31
+chitwan_ipk,cell_area_um2,7036.15
 chitwan_ipk,core_area_um2,18365.9
 chitwan_ipk,die_area_um2,19581.3
 chitwan_ipk,excepted_endpoints,548
 chitwan_ipk,exceptions,22
-chitwan_ipk,hold_slack_ns,0.007798
-chitwan_ipk,max_delays_ns,2.09346
-chitwan_ipk,period_ns,0.88888
-chitwan_ipk,power_mw,29.5486
-chitwan_ipk,setup_slack_ns,0.07882
-chitwan_ipk,standard_cell_power_mw,12.8914
-chitwan_ipk,synth_cells,35176
-chitwan_ipk,timed_endpoints,46797
-chitwan_ipk,wire_length_um,286202
+chitwan_ipk,hold_slack_ns,0.016568
+chitwan_ipk,max_delays_ns,2.00458
+chitwan_ipk,period_ns,0.8
+chitwan_ipk,power_mw,31.7284
+chitwan_ipk,setup_slack_ns,0.068152
+chitwan_ipk,standard_cell_power_mw,13.2333
+chitwan_ipk,synth_cells,35301
+chitwan_ipk,timed_endpoints,46796
+chitwan_ipk,wire_length_um,284213
 chitwan_ipk_eco1,bench_throughput65_gbps,212.28
 chitwan_ipk_eco1,bench_throughput_gbps,212.3
 chitwan_ipk_eco1,cell_area_um2,7087.03
