@@ -34,6 +34,14 @@ places, power grid and M7 bands are those of release 1.1, since the flow
 and floorplan are. Cell places, clock trees, chains and timing are its own,
 and its sign-off figures name run ``record-1.3``.
 
+Release 1.4 is the 1.25 GHz speed grade of the same design: ``core_clk`` at
+800 ps, every other budget and limit as before, and no change of function,
+so the one layout serves the 1.125 GHz part too. Its outline, pins, pin
+order, macro places, power grid and M7 bands are those of release 1.1.
+Cell places, clock trees, chains and timing are its own, and its sign-off
+figures name run ``record-1.4``; ``make handoff`` writes its views, with
+the timing models of both modes at SS, TT and FF at the 800 ps period.
+
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
 that names them.
@@ -163,26 +171,27 @@ Clocks
      - Insertion delay at FF (ps)
    * - ``core_clk``
      - the switch clock tree
-     - 1.125 GHz
-     - 170 to 208
-     - 106 to 130
+     - 1.25 GHz (800 ps); the 1.125 GHz part runs the same layout at 888.88 ps
+     - 178.4 to 217.7
+     - 110.8 to 132.6
    * - ``rx_clk0`` .. ``rx_clk3``
      - recovered clock of lane N of the lane group's SERDES
      - 830.08 MHz +-100 ppm
-     - 60 to 74
-     - 39 to 48
+     - 95.1 to 137.8
+     - 56.9 to 81.7
    * - ``ring_clk``
      - the chip's ring clock
      - 250 MHz
-     - 43 to 47
-     - 28 to 30
+     - 62.5 to 63.3
+     - 35.8 to 36.6
 
-The insertion delays are the timing models' clock-tree arcs for a rising
-edge, from the pin to the earliest and latest register or macro clock pin,
-with an ideal edge at the pin (build ``rc-1``). The chip's own tree should
-balance against them. The models also give each clock's shortest period,
-which at SS is 789.0 ps for ``core_clk`` (888.88 ps needed), 718 to 735 ps
-for the lane clocks and 911 ps for ``ring_clk``.
+The insertion delays of release 1.4 are those of ``make checks`` on the
+layout of ``record-1.4``: from the pin to the earliest and latest register
+or macro clock pin, extracted, for a rising edge with an ideal edge at the
+pin. The chip's own tree should balance against them. The timing models
+give each clock's shortest period, which at SS is 732.7 ps for
+``core_clk`` (800 ps needed), 666 to 689 ps for the lane clocks and 970 ps
+for ``ring_clk`` (release 1.4's ``make handoff``).
 
 The six clocks are asynchronous to each other, and every crossing between
 them is synchronized inside the block. Each ``rx_clkN`` must come from the
@@ -209,9 +218,9 @@ ports are timed against it. In scan shift all six clocks run at 250 MHz.
      - 1800
    * - ``scan_in[n]`` in, ``scan_out[n]`` out
      - the chain's clock
-     - a fifth of its period: in ``func`` 177.8 on the ``core_clk``
-       chains, 240.9 on the lane chains and 800 on the ring chain, and 800
-       on every chain in ``shift``
+     - a fifth of its period: in ``func`` 160 on the ``core_clk``
+       chains (177.8 for the 1.125 GHz part), 240.9 on the lane chains and
+       800 on the ring chain, and 800 on every chain in ``shift``
 
 Resets
 ------
@@ -390,11 +399,13 @@ The block's supply pins are on M9. Its grid uses M8 (horizontal) and M9
      - x = 4.836 + 10.88 k, k = 0 to 15 (to 168.036)
 
 The specification limits the block's static IR drop to 3% per rail from
-those pins. Release 1.3 uses 1.32% on ``VDD`` and 1.21% on ``VSS`` (44%
-and 40% of the limit) at 29.55 mW on the workload at TT, with the macros at
-the estimated 1.8 mW each (run ``record-1.3``). The drop is set by the
-macros' assumed power, so it is nearly that of release 1.1 at 32.47 mW. The drop of the chip's own grid
-up to the pins adds to that and must be budgeted at the chip level.
+those pins. Release 1.4 uses 1.46% on ``VDD`` and 1.34% on ``VSS`` (49%
+and 45% of the limit) at 31.73 mW on the workload at TT with the core at
+1.25 GHz, with the macros at the estimated 2.0 mW each (run
+``record-1.4``); release 1.3 used 1.32% and 1.21% at 29.55 mW with 1.8 mW
+macros (run ``record-1.3``). The drop is set mostly by the macros' assumed
+power. The drop of the chip's own grid up to the pins adds to that and
+must be budgeted at the chip level.
 
 Signals inside the block use M2 to M7. A top-level bus may cross the block
 from north to south on M7 in three vertical bands, which hold no block shape
@@ -597,7 +608,8 @@ The following rest on the estimated views and are estimates too:
 * the block outline and the macro positions, from the macros' sizes and pins,
 * every timing figure of the block and of its models on paths to and from
   the macros, from their clock-to-output, setup and hold,
-* the power and IR-drop results, which assume 1.8 mW per macro,
+* the power and IR-drop results, which assume 2.0 mW per macro (1.8 mW
+  before release 1.4),
 * the GDS, which holds the macros as empty cells under their own names, so
   that layout checks treat them as black boxes.
 

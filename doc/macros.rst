@@ -208,8 +208,8 @@ write pins are related to ``wr_clk``, and ``rd_en``, ``rd_addr`` and
 
 Inputs load 1 fF and clocks 2 fF. Leakage is 1 uW and internal power is a
 small constant (10 fJ for each clock edge, 0.5 fJ for each input edge). These
-are placeholders, because the block's power check adds 1.8 mW for each macro
-instance itself.
+are placeholders, because the block's power check adds 2.0 mW for each macro
+instance itself (1.8 mW at a 1.125 GHz core clock before release 1.4).
 
 Each Liberty file uses the units of the kit's cell libraries (ps, fF, V, mA,
 pW and kohm) and the kit's operating conditions, and is named so that it pairs

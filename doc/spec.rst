@@ -111,8 +111,8 @@ Both are 64 words of 64 bits with one write port and one read port. The kit
 has no memory of either organisation, so the project generates their views.
 Their pins, sizes and timing, and the basis of each figure, are given in the
 document on the SRAM macros. Every figure that rests on these views is an
-estimate. We assume 1.8 mW per macro at full access rate in the power and IR
-checks. A 1R1W read of the address written in the same cycle returns the old
+estimate. We assume 2.0 mW per macro at full access rate in the power and IR
+checks (1.8 mW at 1.125 GHz, scaled with the core clock). A 1R1W read of the address written in the same cycle returns the old
 word, which the state loop relies on (see Forwarding).
 
 Pipeline
@@ -658,8 +658,8 @@ M7, power vias included. The integration notes give their positions.
 
 M8 (horizontal) and M9 (vertical) carry the power grid, reached from the
 M1/M2 rails through sparse straps below. The block's supply pins are on M9.
-Static IR drop must stay within 3% per rail with 1.8 mW for each of the nine
-macros, 16.2 mW in all.
+Static IR drop must stay within 3% per rail with 2.0 mW for each of the nine
+macros, 18 mW in all (1.8 mW each, 16.2 mW, before release 1.4).
 
 Spare cells
 ~~~~~~~~~~~

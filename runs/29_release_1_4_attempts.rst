@@ -61,7 +61,10 @@ parasitics first, one corner a session.
 ``make port-hold`` (``scripts/port_hold.tcl``) reads a final database and
 its SPEF at both corners and reports the hold from each scan input at FF
 with the constraints read before the parasitics and read again after them.
-Rebuilt from 75a6956 (the routed DEF byte for byte that of ``record-1.3``):
+It stops with an error on a port that has no hold path (``make port-hold
+PORT_HOLD_PORTS=scan_in[99]``: ``[ERROR STA-0511] find_timing_paths has
+nothing to report on``, exit 2), and on a missing database. Rebuilt from
+75a6956 (the routed DEF byte for byte that of ``record-1.3``):
 
 .. list-table:: ``scan_in[8]`` to ``u_state.previous_residue[237]/SI`` at FF, release 1.3's layout (ps)
    :header-rows: 1

@@ -3,9 +3,10 @@
 `chitwan_ipk` is a four-lane channelized ingress packer. It takes one 200G
 lane group (four SERDES lanes of 64-bit words at 830.08 MHz), aligns the
 lanes at their markers, and packs the bytes of up to 64 sub-port channels
-into 32-byte segments for the packet buffer, one slot per 1.125 GHz core
-cycle. It is one flat block in ASAP7 with nine SRAM macros, six clocks and
-two modes (`func` and `shift`).
+into 32-byte segments for the packet buffer, one slot per core cycle. The
+core clock is 1.25 GHz from release 1.4, and the same layout serves the
+1.125 GHz part. It is one flat block in ASAP7 with nine SRAM macros, six
+clocks and two modes (`func` and `shift`).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -13,8 +14,84 @@ Lanes enter on the west edge beside the column of four elastic-buffer
 macros, segments leave on the east edge, the ring and core clock come in on
 the north edge, and the five channel-state macros stand on the south edge.
 The three darker vertical bands are left free on M7 for a top-level bus.
-The picture shows the release 1.3 layout and is generated from its routed
+The picture shows the release 1.4 layout and is generated from its routed
 DEF by `scripts/layout_image.tcl`.
+
+## Speed grades and releases
+
+| Release | Commit | Core clock | Serves | Run |
+|---|---|---|---|---|
+| 1.4 | e5cabbb | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
+| 1.3 | 75a6956 (tag `v1.3`) | 1.125 GHz (888.88 ps) | the 1.125 GHz part | `release-1.3` |
+| 1.2, 1.1 | 23cdff9 (tag `v1.2`) | 1.125 GHz | the 1.125 GHz part | `release-1.2`, `release-1.1` |
+| 1.0 | 1f34ee1 | 1.125 GHz | the 1.125 GHz part | `release-1.0` |
+
+Release 1.3 stays buildable: `git checkout 75a6956` in a clean clone, link
+`build/` to an empty folder, then `make signoff SIGNOFF_ARGS=--release`
+rebuilds it and signs it off against its own limits at 888.88 ps (run
+`main-1.3` did so from commit 766dd69, which builds the same DEF byte for
+byte). `make handoff` at that commit writes its views. Section Earlier
+releases says how to build the others.
+
+## Release 1.4
+
+Release 1.4 is the 1.25 GHz speed grade: `core_clk` at 800 ps in `func`,
+with 24 ps of setup and 8 ps of hold uncertainty, and every other limit of
+the specification as before; the macros count 2.0 mW each for the drop. It
+changes no function: the testbench and reference model are those of commit
+766dd69, and the same twelve runs pass at both periods. Release 1.4 is
+commit e5cabbb, signed off by run `record-1.4` (`runs/30_release_1_4.rst`)
+and rebuilt from a clean clone by run `release-1.4`.
+
+The before is `1.4-base`, release 1.3's RTL, floorplan and flow at 800 ps
+(run `base14`, `runs/28_release_1_4_base.rst`). It met setup by 75.6 ps and
+hold by 14.1 ps, and failed the crossing check, one configuration figure
+and the record. Each change, and what it gained
+(`runs/29_release_1_4_attempts.rst`):
+
+| Change | Gain | Run |
+|---|---|---|
+| constraints take periods, uncertainties, port budgets and bounds from the limits (`scripts/gen_sdc_limits.py`, `make sdc-limits`); the configuration's scan budgets at a fifth of 800 ps | the SDC cannot drift from the limits; sdc check 27 of 27 | base14, x1 |
+| reset synchronizer: the scan bypass mux kept as a cell of its own | 38 unlisted crossings from `rx_rst_n3` to none; crossings 12 of 12 | x1 |
+| the flow reads its constraints again once each stage's parasitics are in place, and the extracted SPEF for each corner | the flow's hold at `scan_in[8]` on release 1.3's layout: +11.60 ps before, +7.71 after, sign-off +7.80 | port-hold on 75a6956 |
+| timing ECO on the routed database by default, hold 12 ps beyond met | worst hold at FF in the flow from +3.1 to +15.5 ps, 454 delay cells | h1 |
+| buffers that placement leaves at a port are kept | the electrical check's port buffers pass (`ring_rst_n`) | h1, record-1.4 |
+| the spare stage places at least 60 groups, further ones in the largest holes | 57 groups to 60; every cell within 20.7 um of a group (was 30.1) | record-1.4 |
+
+No report path called for the planned RTL changes behind the state
+memories' read data, the calendar pointer or the lane fetch pointer, nor
+for floorplan, clock tree or repair settings: they were not made, and the
+latency stays 7 core cycles. The ring node's holding register change stays
+for a later functional release (the interface notes, section Registers).
+
+| Figure | Release 1.3 (`record-1.3`) | Release 1.4 (`record-1.4`) |
+|---|---|---|
+| setup func SS / TT / FF (ps) | +78.8 / +209.5 / +254.9 at 888.88 ps | +68.2 / +148.5 / +193.4 at 800 ps |
+| hold SS / TT / FF (ps) | +30.1 / +17.7 / +7.8 | +44.1 / +28.2 / +16.6 |
+| power, total and standard cells (mW) | 29.549, 12.891 | 31.728, 13.233 (goal at most 15.03) |
+| placed standard cells (spares), hold cells | 40,854 (1,080), 1,683 | 41,365 (1,080), 1,971 |
+| SLVT share | 3.57% | 3.91% |
+| wire length (um) | 286,202 | 284,213 |
+
+Power was measured on the same locked workload at TT, each release at its
+own sign-off period; by the power table's classes the scan flops went from
+6.181 to 6.277 mW, the clock buffers from 2.663 to 2.751 mW and the hold
+cells from 0.254 to 0.317 mW (`runs/power/record-1.4.rst`).
+
+From a clean clone of commit e5cabbb in its own folder, with an empty
+build folder, an empty `HOME` and `FLOW_HOME` unset, `make signoff
+SIGNOFF_ARGS=--release` rebuilt synthesis through GDS and every hand-off
+view, and ran the whole sign-off with the release bars: run `release-1.4`
+ended **SIGNOFF PASS** with 30 checks passed, the record check 18 of 18
+against `record-1.4` and the routed DEF byte for byte that of
+`record-1.4` (sha256 prefix 10a7d7ec47c65fc9). `make checks`, `make
+ring-bench`, `make ring-mutants`, `make bench-core889` and `make
+equiv-gates` passed in the same command, in 38.7 minutes in all. `make
+handoff-compare` on the same clone then matched 32 of 32 arcs in each
+functional model and 48 of 48 in each shift model with the block's own
+timing, at SS, TT and FF (`runs/30_release_1_4.rst`).
+
+The sign-off's worst setup and hold paths are in `runs/timing/`.
 
 ## Release 1.3
 
@@ -77,23 +154,24 @@ its figures are for reference. By the power table's classes, the scan flops
 went from 8.953 to 6.181 mW, the clock buffers from 3.061 to 2.663 mW and the
 hold cells from 0.812 to 0.254 mW (`runs/23_release_1_3.rst`).
 
-## Main after release 1.3
+## Between releases 1.3 and 1.4
 
-Main still builds release 1.3. Since commit 75a6956 no RTL, constraint or
-flow stage has changed, and the testbench, the interface notes and the
-checks around them have. From a clean checkout of commit 766dd69 with an
+Until release 1.4, main built release 1.3. From commit 75a6956 to commit
+766dd69 no RTL, constraint or flow stage changed, and the testbench, the
+interface notes and the checks around them did. From a clean checkout of commit 766dd69 with an
 empty build folder, an empty `HOME` and `FLOW_HOME` unset, `make signoff
 SIGNOFF_ARGS=--release` gave **SIGNOFF PASS** with 30 checks passed, the
 record check 18 of 18 against `record-1.3`, the routed DEF byte for byte
 that of `record-1.3`, and every step after it passed, in 68 minutes (run
-`main-1.3`, `runs/27_main_rebuild.rst`). Release 1.3 stays the current
-release.
+`main-1.3`, `runs/27_main_rebuild.rst`). Release 1.3 was then the
+current release.
 
 - The top-level testbench takes the core period from the sign-off's
   `+period_ns`, so the same twelve runs serve the 1.125 GHz part and the
-  1.25 GHz speed grade. `make bench-core800` runs the design, bench,
-  coverage and mutant checks with `core_clk` at 0.8 ns, and `make ci`
-  runs its design and bench checks. The overflow run's wait for a full
+  1.25 GHz speed grade. `make bench-core800` then ran the design, bench,
+  coverage and mutant checks with `core_clk` at 0.8 ns; with release 1.4 at
+  0.8 ns, `make bench-core889` runs them at 0.88888 ns, and `make ci` runs
+  its design and bench checks. The overflow run's wait for a full
   segment queue now counts lane slots, since 40 core cycles left the queue
   one entry short at 0.8 ns (`runs/26_testbench_core_period.rst`).
 - The interface notes (section Registers) settle the ring node's holding
@@ -144,47 +222,57 @@ them, and `eco/README.rst` says which of the ECO's scripts stay on main.
 
 ## Targets and results
 
-The table gives release 1.3. Every figure comes from run `record-1.3`, the
+The table gives release 1.4. Every figure comes from run `record-1.4`, the
 whole sign-off of `signoff/chitwan_ipk.toml`, and from `make checks` on the
-same layout, unless the last column names another run. Run `release-1.3`
-gave the same figures.
+same layout, unless the last column names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.88 ps), setup and hold in both modes at SS and FF | setup +78.8 ps (func SS), +399.8 ps (shift SS); hold +7.8 ps (FF), +30.1 ps (SS) | record-1.3 |
-| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | record-1.3 |
-| Throughput | at least 212.0 Gb/s at the segment port | 212.30 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | record-1.3, bench `workload`, `directed` |
-| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | record-1.3, bench `workload`, `lock` |
+| Core clock | 1.25 GHz (800 ps), setup and hold in both modes at SS, TT and FF | setup +68.2 ps (func SS), +326.4 ps (shift SS); hold +16.6 ps (FF), +44.1 ps (SS), no hold under release 1.3's (+7.8 FF, +30.1 SS) | record-1.4 |
+| 1.125 GHz part | the same layout at 888.88 ps | met: every path has 86.2 ps more than at 800 ps; the testbench's twelve runs, coverage and mutants pass at 0.88888 ns | record-1.4, `make bench-core889` |
+| Lane and ring clocks | 830.08 MHz +100 ppm, 250 MHz | met in both modes at every corner | record-1.4 |
+| Throughput | at least 212.0 Gb/s at the segment port | 212.31 Gb/s (65-byte packets: 212.28), counting only lane words that arrive in the window; the lanes supply at most 212.52 | record-1.4, bench `workload`, `directed` |
+| Deskew | 48 words of skew, 100 ppm fast, random phases, no overflow in 40,000 cycles | locked, no overflow, high-water mark at most 58 | record-1.4, bench `workload`, `lock` |
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
-| Power in standard cells | at least 20% below `1.3-base` (16.911 mW), at most 13.529 mW | 12.891 mW, 23.8% below, on the locked workload run at TT | record-1.3, base-1.3 |
-| Ring counters | saturate at 0xFFFF | all four driven 600 events past 0xFFFF by the ring node testbench; counter 0 also by the workload run | `make ring-bench`, `make ring-mutants`, record-1.3 |
-| Clock skew | at most 80 ps in every domain | 29.5 ps core_clk, at most 19.2 ps rx_clkN, 0.7 ps ring_clk (SS); 16.6 ps core_clk at FF | own checks |
-| Insertion delay | at most 350 ps in every domain | 216.4 ps core_clk, at most 140.7 ps rx_clkN, 69.5 ps ring_clk (SS) | own checks |
-| Gray pointer buses | spread at most 200 ps; delay within one capturing period | spread at most 43.7 ps, delay at most 164.3 ps, all eight buses (SS) | own checks |
-| SLVT share | at most 32% of cells | 3.57% of 39,774 cells, spares not counted | own checks |
-| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 45.72% at the floorplan, 48.80% routed (48.08% without the spares) | own checks |
+| Power in standard cells | at most 15.03 mW on the locked workload run (release 1.3's bar of 13.529 mW scaled by 1.25 / 1.125) | 13.233 mW at TT at 1.25 GHz; 31.728 mW in all | record-1.4 |
+| Ring counters | saturate at 0xFFFF | all four driven 600 events past 0xFFFF by the ring node testbench; counter 0 also by the workload run | `make ring-bench`, `make ring-mutants`, record-1.4 |
+| Clock skew | at most 80 ps in every domain | 39.3 ps core_clk, at most 21.2 ps rx_clkN, 0.8 ps ring_clk (SS); 21.8 ps core_clk at FF | own checks |
+| Insertion delay | at most 350 ps in every domain | 217.7 ps core_clk, at most 137.8 ps rx_clkN, 63.3 ps ring_clk (SS) | own checks |
+| Gray pointer buses | spread at most 200 ps; delay within one capturing period (800 ps into core_clk, 1204.58 ps into rx_clkN) | spread at most 32.3 ps, delay at most 168.9 ps, all eight buses (SS) | own checks |
+| SLVT share | at most 32% of cells | 3.91% of 40,285 cells, spares not counted; by unit in `make checks` (`u_deskew` 10.6%, `u_state` 8.8%, the clock tree all SLVT) | own checks |
+| Outline | 1.5:1 rectangle, 46% starting utilization, die at most 19,600 um2 | 171.45 x 114.21 um (19,581 um2, 1.501:1), fixed since the RTL freeze; 45.77% at the floorplan, 49.03% routed (48.31% without the spares) | own checks |
 | Pin edges and order | lanes west, segments east, ring and core clock north | every port on its edge, one fixed group per interface, buses in index order | own checks, `runs/11_handoff_rc1.rst` |
 | M7 reservation | a third of the M7 tracks left free | three bands, 870 of 2,611 tracks (33.3%), no block shape inside | own checks |
-| Static IR drop | at most 3% per rail with 1.8 mW per macro | 1.32% VDD, 1.21% VSS at 29.55 mW | record-1.3 |
-| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 35,176 synthesized cells (buffers and ties aside); 40,854 placed standard cells, 1,080 of them spares (6,994.1 um2 in all), and nine macros | record-1.3 |
-| Spare cells | about 1.5% to 2% of the cell area, over the logic | 60 groups and 10 sites, 131.8 um2; four spare flops on each lane clock and on ring_clk, 120 on core_clk; 99% of the cells within 16.9 um of a group, all within 22.6 um | own checks |
-| SRAM input hold | 30 ps beyond the views' hold at FF (the macro notes) | at least +45.3 ps at every timed input | own checks |
-| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,797 timed endpoints | record-1.3, `runs/07_exceptions.rst` |
-| RTL comparison | final netlist equal to the RTL | equal to the synthesized netlist and to the RTL: all 290 outputs, 11,177 registers and 715 macro inputs | record-1.3 |
-| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 (one set aside: a clock gate's test enable stuck at 1) and 20 of 20 | record-1.3 |
-| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | record-1.3 |
+| Static IR drop | at most 3% per rail with 2.0 mW per macro | 1.46% VDD, 1.34% VSS at 31.73 mW | record-1.4 |
+| Size | 42,000 planned placed cells, synthesis at most 1.5 times that; nine macros | 35,301 synthesized cells (buffers and ties aside); 41,365 placed standard cells, 1,080 of them spares (7,036.1 um2 in all), and nine macros | record-1.4 |
+| Spare cells | about 1.5% to 2% of the cell area, over the logic; at least release 1.3's 60 groups | 60 groups and 10 sites, 131.8 um2 (1.91%); four spare flops on each lane clock and on ring_clk, 120 on core_clk; 99% of the cells within 16.8 um of a group, all within 20.7 um | own checks |
+| SRAM input hold | 30 ps beyond the views' hold at FF (the macro notes) | at least +50.1 ps at every timed input | own checks |
+| Exceptions | each with a reason, narrow | 22 exceptions on 548 of 46,796 timed endpoints | record-1.4, `runs/07_exceptions.rst` |
+| RTL comparison | final netlist equal to the RTL | equal to the synthesized netlist and to the RTL: all 290 outputs, 11,177 registers and 715 macro inputs | record-1.4 |
+| Verification | coverage 90% lines and branches; mutants 85% and 70% | 98.8% lines, 98.6% branches; mutants 30 of 30 (one set aside: a clock gate's test enable stuck at 1) and 20 of 20, at 0.8 ns and at 0.88888 ns | record-1.4, `make bench-core889` |
+| Layout | DRC, LVS, routing, grid, antennas | clean (ASAP7 has no antenna rules) | record-1.4 |
 
 ## Status
 
-Release 1.3 is signed off (run `release-1.3`, commit 75a6956). `signoff/pending` is empty.
+Release 1.4 is signed off (runs `record-1.4` and `release-1.4`, commit
+e5cabbb). `signoff/pending` is empty. Release 1.3 (commit 75a6956) stays
+the release for anyone who needs the 1.125 GHz sign-off as it was.
 
 Open, and not judged by the sign-off:
 
-- The worst hold at FF fell from +13.0 ps on `1.3-base` to +7.8 ps, on
-  the same path from `scan_in[8]` into the first flop of its chain, which
-  now sits behind a clock gate and is clocked later than the mean arrival
-  that the port's budget counts from. Release 1.1 read +4.1 ps. The flow's
-  hold margins are unchanged (`runs/23_release_1_3.rst`).
+- The 1.125 GHz part runs the release 1.4 layout, whose sign-off is at
+  800 ps. At 888.88 ps every `core_clk` setup check has 86.2 ps more (68.4
+  ps on the core scan ports, whose budget is a fifth of the period) and
+  hold does not change; the source checks pass at 0.88888 ns (`make
+  bench-core889`), but no sign-off of this layout at 888.88 ps was run.
+- The flow extracts with its own tool and sign-off with OpenROAD; the
+  flow's SPEF holds about 16% more capacitance per net, so the flow's
+  timing is a little pessimistic against sign-off's
+  (`tools/README.rst`). With both corners in one session the flow's port
+  budgets count from one reference register for both, which moved a
+  figure by 0.6 ps (`runs/29_release_1_4_attempts.rst`).
+- `core_clk` skew at SS rose from 29.5 to 39.3 ps with the ECO's hold
+  cells and the new placement, within the 80 ps limit.
 - The gated RTL is proved equal to the ungated RTL of release 1.2 unit by
   unit, with no depth bound, after a reset of all domains, with `scan_en`
   and `test_mode` at 0 (`make equiv-gates`, run `equiv-gates-2`). The
@@ -195,22 +283,24 @@ Open, and not judged by the sign-off:
   (it can differ), writes into the state memories during the two forced
   reset cycles, the memories themselves, gate timing, shift mode and a
   reset of one domain alone; the whole-block result is argued from the
-  units (`runs/24_clock_gate_equivalence.rst`).
+  units (`runs/24_clock_gate_equivalence.rst`). The reset synchronizer's
+  kept bypass wire changes no function, and the sign-off's RTL check
+  proves the release 1.4 netlist equal to its RTL.
 - The calendar's `seen`, the state loop's `channel_valid` and the ring
-  counters (0.26 mW together) stay ungated, and so does `u_laneN.word_in`,
-  which loads a new word in every lane cycle.
+  counters stay ungated, and so does `u_laneN.word_in`, which loads a new
+  word in every lane cycle.
 - One holding register serves all four ring counters, and neither reset
   clears it, so a high-byte read that does not follow its own counter's
   low-byte read returns another counter's byte, or one from before a
-  reset, with no error. The interface notes give software the read order,
-  and the speed grade is to add a counter tag and a valid bit. The ring
-  node testbench does not check the byte after power-up, nor a command
-  that the core carried out just before a core reset
-  (`runs/25_ring_node_registers.rst`).
+  reset, with no error. The interface notes give software the read order;
+  the counter tag and valid bit are planned for a later functional
+  release, not for this speed grade. The ring node testbench does not
+  check the byte after power-up, nor a command that the core carried out
+  just before a core reset (`runs/25_ring_node_registers.rst`).
 - The scoreboard's margins for segments cut by an event or still due at
   the end stay in ns, so at 0.8 ns they are about 10% looser in core
-  cycles. Gate-level simulation at 0.8 ns was not run
-  (`runs/26_testbench_core_period.rst`).
+  cycles (`runs/26_testbench_core_period.rst`). The sign-off's gate-level
+  runs passed at 0.8 ns (24 of 24, run `record-1.4`).
 - Every figure that rests on the macro views (their timing, power and the
   drop around them) is an estimate, since the views are scaled from the
   kit's fakeram7 figures. The GDS holds the macros as black boxes, and the
@@ -255,13 +345,15 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks, coverage and mutants, the ring node testbench, the design and bench checks at 0.8 ns, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make ci` | the test command: the sign-off's source checks, coverage and mutants at 0.8 ns, the check that the constraints' figures equal the limits, the ring node testbench, the design and bench checks at 0.88888 ns, timing of the synthesized netlist, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
 | `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core800` and `make equiv-gates`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core889` and `make equiv-gates`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold cells of the tree and routing stages by path class |
 | `make ring-bench`, `make ring-mutants` | the ring node's unit testbench of its counter registers, and fifteen RTL copies that each must fail it: four in which a counter wraps again, and eleven that break the holding register, the error responses or the rejected writes |
-| `make bench-core800` | the sign-off's design, bench, coverage and mutant checks with `core_clk` at 0.8 ns (`CORE800_CHECKS` picks some) |
+| `make bench-core889` | the sign-off's design, bench, coverage and mutant checks with `core_clk` at 0.88888 ns, the 1.125 GHz grade (`CORE889_CHECKS` picks some) |
+| `make sdc-limits` | checks that `sdc/limits.tcl` holds the periods, uncertainties, port budgets and bounds of the specification's limits (`make sdc-limits-update` writes it with `scripts/gen_sdc_limits.py`) |
+| `make port-hold` | hold at FF from each scan input of the built layout, with the constraints read before and after the parasitics (`scripts/port_hold.tcl`) |
 | `make equiv-gates` | the proof that the gated RTL equals the ungated RTL of release 1.2, about 10 minutes; needs the clone's history |
 | `make power-table` | the last sign-off's power of each instance by class, unit, clock domain and register group (`POWER_INSTANCES`, `POWER_TABLE`) |
 | `make pnr-clock-power` | power of the clock network of a stage at TT, for judging a tree before routing (`POWER_STAGE=3_cts`) |
