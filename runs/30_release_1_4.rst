@@ -312,3 +312,13 @@ modes, the pin order and the spare table), and ``make handoff-compare`` on
 the same clone matched 32 of 32 arcs in each functional model and 48 of 48
 in each shift model with the block's own timing, at SS, TT and FF. The
 functional models give ``core_clk`` a shortest period of 732.7 ps at SS.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 69ec6da with an empty ``HOME`` (run
+``ci-21``) passed its eight steps in 9.1 minutes: the sign-off's lock,
+design, bench, coverage and mutant checks at 0.8 ns, ``make sdc-limits``,
+``make ring-bench``, ``make bench-core889 CORE889_CHECKS=design,bench``
+(the testbench at 0.88888 ns), ``make syn-sta``, ``make place
+check-floorplan``, ``make equiv`` and ``make early``.

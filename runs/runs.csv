@@ -75,3 +75,4 @@ x1,signoff all with the reset bypass mux kept,32,+71.4,0,+11.1,0,0,40884,7007,ru
 h1,signoff all --record with constraints after parasitics and the ECO stage,32,+65.9,0,+15.2,0,0,,7037,runs/29_release_1_4_attempts.rst
 record-1.4,signoff all --record with at least 60 spare groups and port buffers kept,32,+68.2,0,+16.6,0,0,41365,7036,runs/29_release_1_4_attempts.rst
 release-1.4,make signoff --release from a clean checkout of e5cabbb with FLOW_HOME unset,32,+68.2,0,+16.6,0,0,41365,7036,runs/30_release_1_4.rst
+ci-21,.ci/run on a clean checkout of 69ec6da with an empty HOME,32,,,,,,,,runs/30_release_1_4.rst
