@@ -445,30 +445,76 @@ even while the counter counts. Only a read of a low-byte address loads the
 holding register, so reads of other registers and writes between the two
 accesses do no harm.
 
-There is one holding register for all four counters, and neither reset
-clears it. A high-byte read returns whatever the last low-byte read copied,
-whichever counter it names. For example, with counter 0 at 0x0412 and
-counter 1 at 0x0334, a read of ``0x210`` and then one of ``0x213`` give 0x12
-and 0x04, not 0x03.
+From release 1.5 the holding register also keeps the number of the counter
+that it was copied from (the tag) and a valid bit. A low-byte read of
+counter k copies bits 15 to 8 of counter k, sets the tag to k and sets the
+valid bit. The core reset clears the valid bit; neither reset clears the
+byte or the tag, which no response shows while the valid bit is clear. A
+high-byte read of counter k returns the copy only while the valid bit is
+set and the tag is k. Any other high-byte read gets an error response with
+data 0. Such a read is not a write, so it is not counted in counter 3 and
+does not set the rejected-write flag, and it changes neither the holding
+register, nor its tag, nor its valid bit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Last low-byte read
-     - High-byte read of counter k returns
-   * - of counter k
-     - bits 15 to 8 of counter k at that read
-   * - of another counter j
-     - bits 15 to 8 of counter j at that read, with no error
-   * - before a core or ring reset
-     - the byte copied before the reset, although the core reset has since
-       cleared the counters
-   * - none since power-up
-     - an unknown byte (X in simulation)
+   * - Case (release 1.5)
+     - High-byte read of counter k
+     - Reason
+   * - The last low-byte read since the core reset was of counter k
+     - bits 15 to 8 of counter k at that read, no error
+     - the order that software keeps
+   * - The last low-byte read since the core reset was of another counter j
+     - error, data 0
+     - the copy belongs to counter j, and returning it would give a wrong
+       16-bit value without a sign
+   * - No low-byte read since the core reset, including the first read after
+       power-up
+     - error, data 0
+     - there is no copy since the counters were cleared; the valid bit has
+       no reset pin of its own and is cleared by the core reset, which the
+       block needs after power-up (section Resets)
+   * - A second high-byte read of counter k after the first, with no
+       low-byte read in between
+     - the same byte again, no error
+     - a read changes nothing but the holding register and the high-water
+       mark, so software may repeat a read whose response was lost; the copy
+       stays valid until the next low-byte read or core reset
+   * - A low-byte read that the core carries out in the first cycle of a core
+       reset, or before it while its response is still on its way
+     - error, data 0: the byte and the tag are loaded, but the reset clears
+       the valid bit, and it wins over the read in the same cycle
+     - after every core reset the valid bit is clear, whatever was in
+       flight. The low-byte read's own response carries an error when the
+       reset reaches the ring side before the core's acknowledge, and the
+       read data otherwise, so software that sees a core reset reads its
+       counters again
+   * - A low-byte read answered with an error during the core reset
+     - error, data 0, as with no low-byte read
+     - requests that arrive during the reset do not reach the core and load
+       nothing
+   * - A ring reset alone since the low-byte read of counter k
+     - bits 15 to 8 of counter k at that read, no error
+     - the ring reset clears neither the counters nor the holding register,
+       so the copy still belongs to the counter's present run; a command in
+       flight at the ring reset is abandoned before it reaches the core or
+       after it has loaded the register, and either way the register holds
+       a whole copy of one counter
+
+Releases 1.4 and before have neither the tag nor the valid bit, and neither
+reset clears their holding register. There a high-byte read never gets an
+error and returns whatever the last low-byte read copied, whichever counter
+it names: with counter 0 at 0x0412 and counter 1 at 0x0334, a read of
+``0x210`` and then one of ``0x213`` give 0x12 and 0x04. After a core or ring
+reset it returns the byte copied before the reset, and with no low-byte read
+since power-up an unknown byte (X in simulation).
 
 Software that reads counters from more than one thread must keep the two
-accesses of a counter together, for example under one lock, and should read
-a counter again when a core reset falls between its two accesses.
+accesses of a counter together, for example under one lock. From release
+1.5 a high-byte read that another thread's low-byte read has overtaken gets
+an error, and the counter is read again; in releases 1.4 and before it must
+also read a counter again when a core reset falls between its two accesses.
 
 Address ``0x218`` reads the high-water mark: the largest elastic-buffer fill
 seen by the core, over all lanes, since the core reset or the last read of
@@ -479,15 +525,16 @@ error. A request that is still waiting for the core when the reset reaches
 the node is answered with an error too, whether or not the core has carried
 it out. The data of these responses is 0 for a read, and a write's response
 carries the written byte. Requests that arrive during the reset do not reach
-the core, so they are not counted and do not load the holding register, and
-a high-byte read after the reset returns the byte copied before it.
+the core, so they are not counted and do not load the holding register. A
+high-byte read after the reset gets an error from release 1.5, and returned
+the byte copied before the reset in releases 1.4 and before.
 
-Change planned for a later functional release
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Change made in release 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.4, the 1.25 GHz speed grade, changes no function, so the holding
-register stays as described above in it. A later functional release will
-change the RTL of the holding register. Error responses during the core reset and writes to the
+Release 1.5 is the one functional change since release 1.2, made as a
+metal-only fix on the release 1.4 layout (see the specification, section
+Releases). Error responses during the core reset and writes to the
 read-only addresses stay as described above, because the error bit already
 tells software what happened, and counter 3 is meant to count every rejected
 write.
@@ -502,12 +549,12 @@ write.
        high-byte read of another counter, or with no low-byte read since the
        core reset, gets an error response with data 0. It is not counted,
        since counter 3 counts writes only.
-     - Today such a read returns the byte of another counter, a byte copied
-       before the counters were cleared, or an unknown byte after power-up,
-       and nothing in the response shows it. Two threads whose counter reads
-       interleave then get a wrong 16-bit value. The change adds three flops
-       and a two-bit compare, and software that keeps to the order above
-       sees no difference.
+     - In releases 1.4 and before such a read returns the byte of another
+       counter, a byte copied before the counters were cleared, or an
+       unknown byte after power-up, and nothing in the response shows it.
+       Two threads whose counter reads interleave then get a wrong 16-bit
+       value. The change adds three flops and a two-bit compare, and
+       software that keeps to the order above sees no difference.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -564,9 +611,10 @@ jumps by more than one step while it is running.
      - core: lane N's read pointer cleared and lock dropped; the lane
        relocks at its next marker after both sides are out of reset
    * - ``core_rst_n``
-     - everything on ``core_clk`` but the counters' holding register: lock,
-       calendars (every entry invalid), channel-valid bits, pipeline, queue,
-       counters
+     - everything on ``core_clk`` but the counters' holding register and its
+       tag: lock, calendars (every entry invalid), channel-valid bits,
+       pipeline, queue, counters, and from release 1.5 the holding
+       register's valid bit
      - every lane's write side is held in reset until the core is out of
        reset; the ring node answers with an error and abandons a command in
        flight
