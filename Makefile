@@ -160,9 +160,10 @@ early-synth: $(SYN_NETLIST)
 
 # The whole sign-off, the project's own checks, the ring node's testbench
 # with its mutants, the source checks at 0.88888 ns (the 1.125 GHz grade)
-# and the clock-gate equivalence, from whatever the flow must rebuild; all
-# run to their end, and any failing fails the target. A release run records
-# its figures: make signoff SIGNOFF_ARGS=--record
+# and the clock-gate equivalence, from whatever the flow must rebuild, for
+# release 1.4 and then for the ECO of release 1.5 on its layout; all run to
+# their end, and any failing fails the target. A release run records its
+# figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 signoff: all views sdc-limits
@@ -172,7 +173,13 @@ signoff: all views sdc-limits
 		"$(MAKE) ring-bench" \
 		"$(MAKE) ring-mutants" \
 		"$(MAKE) bench-core889" \
-		"$(MAKE) equiv-gates"
+		"$(MAKE) equiv-gates" \
+		"$(SIGNOFF) run $(ECO2_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
+		"$(MAKE) eco2-checks" \
+		"$(MAKE) eco2-masks" \
+		"$(MAKE) eco2-ring-bench" \
+		"$(MAKE) eco2-ring-mutants" \
+		"$(MAKE) eco2-bench-core889 ECO2_CORE889_CHECKS=design,bench"
 
 # The source checks with core_clk at 0.88888 ns (1.125 GHz), the first speed
 # grade, which the same layout serves: the same testbench runs, coverage and
@@ -196,15 +203,20 @@ sdc-limits:
 sdc-limits-update:
 	$(PYTHON) scripts/gen_sdc_limits.py
 
-# Continuous integration: the sign-off's source checks, the constraints'
+# Continuous integration: the sign-off's source checks, the same on the
+# patched copy of release 1.5 with its ring node testbench, the constraints'
 # figures, the ring node's testbench, the top-level testbench at 0.88888 ns,
 # the flow through placement with its own checks, equivalence of the placed
 # netlist, and the early sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO2_CHECKS ?= lock,design,bench
 
 ci:
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci" \
+		"$(MAKE) eco2-source" \
+		"$(SIGNOFF) run $(ECO2_CONFIG) --only $(CI_ECO2_CHECKS) -j 8 --out $(BUILD)/signoff/ci-eco2" \
+		"$(MAKE) eco2-ring-bench" \
 		"$(MAKE) sdc-limits" \
 		"$(MAKE) ring-bench" \
 		"$(MAKE) bench-core889 CORE889_CHECKS=design,bench" \
@@ -230,5 +242,6 @@ include scripts/checks.mk
 include scripts/ring_bench.mk
 include scripts/gates_equiv.mk
 include scripts/power.mk
+include eco/eco2.mk
 
 all: synth $(FLOW_LAST)
