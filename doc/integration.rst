@@ -42,6 +42,17 @@ Cell places, clock trees, chains and timing are its own, and its sign-off
 figures name run ``record-1.4``; ``make handoff`` writes its views, with
 the timing models of both modes at SS, TT and FF at the 800 ps period.
 
+Release 1.5 is a metal-only change on the release 1.4 masks: the ring
+counters' holding register gains a counter tag and a valid bit (the
+interface notes, section Registers). V1, M2, V2 and M3 differ; every base
+layer, M1, V3 and every layer above, the pins, the places and the clock
+trees are those of release 1.4, so the LEF abstract, the pin order and the
+timing arcs at the ports are unchanged (``make handoff-compare`` matched
+every arc of both modes at SS, TT and FF on the ECO layout). ``make
+handoff`` writes release 1.5's views in ``build/eco2/handoff/`` from the ECO
+layout, beside release 1.4's, and its sign-off figures name run
+``record-1.5``.
+
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
 that names them.
@@ -376,7 +387,9 @@ tied to, and the clock of each flop. An ECO uses a spare by cutting its
 inputs from the tie net and wiring them and its output on metal. It then
 reroutes and re-extracts the changed nets and times the block again. The
 timing models and the SPEF hold the spares as they are, with open outputs,
-so they add no arc.
+so they add no arc. In release 1.5, twelve spares of groups 13 and 17 are
+used, and its spare table marks them with their new function and their
+connections.
 
 Power and routing over the block
 --------------------------------

@@ -882,3 +882,33 @@ spare stage places at least 60 groups. Run ``record-1.4`` met setup by
 68.2 ps at SS and hold by 16.6 ps at FF and 44.1 ps at SS, with 13.233 mW
 in standard cells on the workload run at TT against the grade's bar of
 15.03 mW (release 1.3's 13.529 mW scaled by 1.25 / 1.125).
+
+Release 1.5 changes one function after the masks of release 1.4, on every
+instance, as a metal-only ECO on the release 1.4 layout with its spare
+cells: the counters' holding register keeps the number of the counter that
+it was copied from and a valid bit, which the core reset clears, and a
+high-byte read of another counter, or with the valid bit clear, is answered
+with an error and data 0 (the interface notes, section Registers, give every
+case). The RTL, model and testbench of release 1.4 stay as they are, so that
+its database still rebuilds byte for byte, and the change is a patch that
+the build applies to a copy of them.
+
+The three new flops are spare ``DFFHQNx1`` cells on ``core_clk``, two in the
+spare group nearest the holding register and one in the group nearest the
+reply registers. The spare flops have no reset pin, so the core reset
+reaches the valid bit through a spare ``AOI21`` in front of its D input,
+as the section Spare cells intends. The two tag flops load through a spare
+``AOI22`` and ``OAI22`` on the holding register's own load enable, two
+``XNOR2`` and a ``NAND2`` compare the tag with the address, and an ``OAI21``
+with the decoded high-byte read gives the condition under which a
+high-byte read is answered. That condition takes the place of one of the
+two issue-stage inputs of each reply data bit's AND term, so the data bits
+need no gate, and two ``NAND2`` add the bad high-byte read to the existing
+error term. Twelve spares are used.
+
+The fix changes V1, M2, V2 and M3, and holds M1, V3 and every layer above
+and all base layers. Unlike release 1.2, which routed every changed net
+again whole on M2 to M4, the ECO keeps the old wires of each changed net,
+cuts back only the branches that led to pins the net lost, and routes only
+the new connections, on M2 and M3. The unused spares stay tied and
+dont_touch for the next fix.

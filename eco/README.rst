@@ -1,11 +1,43 @@
-Scripts of the metal-only ECO of release 1.2
-=============================================
+Metal-only ECOs
+===============
 
-These scripts were written for release 1.2, the metal-only ECO that made
-the ring counters saturate on the release 1.1 layout with its spare cells.
-Release 1.3 carries the saturating counters in its RTL, so main no longer
-builds the ECO; the scripts stay here for a later metal-only change, which
-would start from the routed database of its own release.
+Release 1.5 (``make eco2``) is a metal-only ECO on the routed release 1.4
+database: the counters' holding register gets a counter tag and a valid
+bit. Its files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``eco2_rtl.patch``, ``eco2_tb.patch``
+     - the RTL change and the ring node testbench's new checks, applied by
+       make to a copy in ``build/eco2/source``
+   * - ``eco2.mk``, ``eco2_bench.mk``
+     - the ECO's make rules, its checks and views, and the patched ring
+       node testbench and mutants
+   * - ``eco2_plan.py``
+     - changed registers and the terms the new logic reads, by simulation;
+       spares by name and place; the edits, checked on random vectors
+   * - ``eco2_edit.tcl``
+     - the edits on the release database, with no wire removed
+   * - ``eco2_wires.py``, ``eco2_route.tcl``, ``eco2_check.tcl``
+     - old wires cut back to what still serves, the new connections routed
+       alone to taps on the old wires, spliced and checked, in rounds
+   * - ``eco2_finish.tcl``
+     - final database, DEF, netlist, parasitics and timing
+   * - ``eco2_ring_paths.tcl``, ``eco2_image.tcl``
+     - the ring node's path slack before and after, a picture of the
+       changed nets
+
+The record is ``runs/31_release_1_5_eco.rst``.
+
+The scripts below were written for release 1.2, the metal-only ECO that
+made the ring counters saturate on the release 1.1 layout with its spare
+cells. Release 1.3 carries the saturating counters in its RTL, so main no
+longer builds that ECO; release 1.5 reuses ``netlist.py``, ``hold_wires.py``
+and parts of ``eco1_plan.py``, and its ``eco1_finish.tcl`` and
+``eco1_image.tcl`` served as the start of its own.
 
 What a later change can take over as it is:
 

@@ -76,3 +76,5 @@ h1,signoff all --record with constraints after parasitics and the ECO stage,32,+
 record-1.4,signoff all --record with at least 60 spare groups and port buffers kept,32,+68.2,0,+16.6,0,0,41365,7036,runs/29_release_1_4_attempts.rst
 release-1.4,make signoff --release from a clean checkout of e5cabbb with FLOW_HOME unset,32,+68.2,0,+16.6,0,0,41365,7036,runs/30_release_1_4.rst
 ci-21,.ci/run on a clean checkout of 69ec6da with an empty HOME,32,,,,,,,,runs/30_release_1_4.rst
+eco2-1,signoff all on the release 1.5 ECO layout (failed only record: no row yet),32,+62.6,0,+16.6,0,0,41365,7036,runs/31_release_1_5_eco.rst
+record-1.5,signoff all --record on the release 1.5 ECO layout,32,+62.6,0,+16.6,0,0,41365,7036,runs/31_release_1_5_eco.rst

@@ -21,10 +21,16 @@ DEF by `scripts/layout_image.tcl`.
 
 | Release | Commit | Core clock | Serves | Run |
 |---|---|---|---|---|
-| 1.4 | e5cabbb | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
+| 1.5 | this release (ECO on the release 1.4 masks) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag | `record-1.5`, `release-1.5` |
+| 1.4 | e5cabbb (tag `v1.4`) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
 | 1.3 | 75a6956 (tag `v1.3`) | 1.125 GHz (888.88 ps) | the 1.125 GHz part | `release-1.3` |
 | 1.2, 1.1 | 23cdff9 (tag `v1.2`) | 1.125 GHz | the 1.125 GHz part | `release-1.2`, `release-1.1` |
 | 1.0 | 1f34ee1 | 1.125 GHz | the 1.125 GHz part | `release-1.0` |
+
+Release 1.4 is built by every checkout of main: `make` rebuilds its
+routed database byte for byte in `build/pnr/`, and the release 1.5 ECO
+starts from it in `build/eco2/`. `git checkout e5cabbb` gives release 1.4
+alone, as it was released.
 
 Release 1.3 stays buildable: `git checkout 75a6956` in a clean clone, link
 `build/` to an empty folder, then `make signoff SIGNOFF_ARGS=--release`
@@ -32,6 +38,50 @@ rebuilds it and signs it off against its own limits at 888.88 ps (run
 `main-1.3` did so from commit 766dd69, which builds the same DEF byte for
 byte). `make handoff` at that commit writes its views. Section Earlier
 releases says how to build the others.
+
+## Release 1.5
+
+Release 1.5 changes one function on the masks of release 1.4: the ring
+counters' holding register keeps the number of the counter it was copied
+from and a valid bit that the core reset clears, and a high-byte read of
+another counter, or with the valid bit clear, is answered with an error and
+data 0 (the interface notes, section Registers, settle every case). It is a
+metal-only ECO with twelve of release 1.4's spare cells. V1, M2, V2 and M3
+change; M1, V3 and every layer above, and every base layer, stay as in
+release 1.4. No cell is added, removed or moved.
+
+The release 1.4 RTL, model and testbench stay as they are, so that `make`
+still builds release 1.4 byte for byte. The change is `eco/eco2_rtl.patch`
+and `eco/eco2_tb.patch`, applied to a copy in `build/eco2/source`, and `make
+eco2` runs the ECO: a plan that finds the changed registers and the terms
+it needs by simulation and maps the new logic onto spares, the edits, the
+old wires cut back and only the new connections routed, on M2 and M3, and
+the final database (`runs/31_release_1_5_eco.rst`). Its sign-off
+configuration is `signoff/chitwan_ipk_eco2.toml`, with a frozen table from
+the release 1.4 DEF.
+
+Run `record-1.5`, the whole sign-off of the ECO layout, gave **SIGNOFF
+PASS** with 30 checks, and `make eco2-checks` passed on it.
+
+| Target | Specification | Release 1.5 (`record-1.5`) |
+|---|---|---|
+| Core clock | 800 ps, setup and hold in both modes at SS, TT and FF | setup +62.6 ps (func SS, the new error path), +148.5 (TT), +193.4 (FF), +326.4 (shift SS); hold +44.1 (SS), +28.2 (TT), +16.6 (FF) |
+| Untouched paths | release 1.4's margins | unchanged, but `seg_ready`'s port budget 1.0 ps less, as its reference register moved |
+| ECO paths, hold at FF | at least release 1.3's +7.8 ps | +29.6 ps at the new flops, +43.0 ps at the reply registers (flow timing) |
+| SRAM input hold | at least 30 ps at FF | +50.1 ps |
+| Power in standard cells | at most 15.03 mW | 13.233 mW; 31.728 mW in all |
+| Frozen | no cell added, removed or moved; base layers, clock trees, pins kept | 0, 0, 0; 21 of 21 items kept; 37 nets rerouted |
+| Masks | metal only | V1, M2, V2, M3 (release 1.2 changed V1 to M4) |
+| Spares | | 12 used, 1,068 left tied; every cell within 20.7 um of a group |
+| IR drop, DRC, LVS | 3% per rail; clean | 1.46%; clean |
+| Equivalence | ECO netlist equal to the patched RTL | all 290 outputs and 11,180 registers |
+| Ring node | every case of the settled table | `make eco2-ring-bench` passes; 29 of 29 mutants killed |
+
+Releases 1.4 and before keep the shared holding register with no tag, and
+the interface notes give their behaviour too. The 1.125 GHz part takes
+release 1.5 as it takes release 1.4: the patched copy's testbench passes
+at 0.88888 ns (`make eco2-bench-core889`), and there is no sign-off of the
+layout at 888.88 ps.
 
 ## Release 1.4
 
@@ -61,8 +111,8 @@ and the record. Each change, and what it gained
 No report path called for the planned RTL changes behind the state
 memories' read data, the calendar pointer or the lane fetch pointer, nor
 for floorplan, clock tree or repair settings: they were not made, and the
-latency stays 7 core cycles. The ring node's holding register change stays
-for a later functional release (the interface notes, section Registers).
+latency stays 7 core cycles. The ring node's holding register change came
+in release 1.5.
 
 | Figure | Release 1.3 (`record-1.3`) | Release 1.4 (`record-1.4`) |
 |---|---|---|
@@ -222,7 +272,9 @@ them, and `eco/README.rst` says which of the ECO's scripts stay on main.
 
 ## Targets and results
 
-The table gives release 1.4. Every figure comes from run `record-1.4`, the
+The table gives release 1.4; section Release 1.5 gives what the ECO
+changed, and every figure not named there is the same on the ECO layout.
+Every figure comes from run `record-1.4`, the
 whole sign-off of `signoff/chitwan_ipk.toml`, and from `make checks` on the
 same layout, unless the last column names another run.
 
@@ -236,6 +288,7 @@ same layout, unless the last column names another run.
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
 | Power in standard cells | at most 15.03 mW on the locked workload run (release 1.3's bar of 13.529 mW scaled by 1.25 / 1.125) | 13.233 mW at TT at 1.25 GHz; 31.728 mW in all | record-1.4 |
 | Ring counters | saturate at 0xFFFF | all four driven 600 events past 0xFFFF by the ring node testbench; counter 0 also by the workload run | `make ring-bench`, `make ring-mutants`, record-1.4 |
+| Holding register (release 1.5) | counter tag and valid bit, error with data 0 otherwise | every row of the interface notes' table, by the patched ring node testbench | `make eco2-ring-bench`, `make eco2-ring-mutants`, record-1.5 |
 | Clock skew | at most 80 ps in every domain | 39.3 ps core_clk, at most 21.2 ps rx_clkN, 0.8 ps ring_clk (SS); 21.8 ps core_clk at FF | own checks |
 | Insertion delay | at most 350 ps in every domain | 217.7 ps core_clk, at most 137.8 ps rx_clkN, 63.3 ps ring_clk (SS) | own checks |
 | Gray pointer buses | spread at most 200 ps; delay within one capturing period (800 ps into core_clk, 1204.58 ps into rx_clkN) | spread at most 32.3 ps, delay at most 168.9 ps, all eight buses (SS) | own checks |
@@ -254,9 +307,11 @@ same layout, unless the last column names another run.
 
 ## Status
 
-Release 1.4 is signed off (runs `record-1.4` and `release-1.4`, commit
-e5cabbb). `signoff/pending` is empty. Release 1.3 (commit 75a6956) stays
-the release for anyone who needs the 1.125 GHz sign-off as it was.
+Release 1.5 is signed off (run `record-1.5`, and `release-1.5` from a
+clean clone), on the masks of release 1.4, which stays signed off (runs
+`record-1.4` and `release-1.4`, commit e5cabbb). `signoff/pending` is
+empty. Release 1.3 (commit 75a6956) stays the release for anyone who needs
+the 1.125 GHz sign-off as it was.
 
 Open, and not judged by the sign-off:
 
@@ -289,14 +344,16 @@ Open, and not judged by the sign-off:
 - The calendar's `seen`, the state loop's `channel_valid` and the ring
   counters stay ungated, and so does `u_laneN.word_in`, which loads a new
   word in every lane cycle.
-- One holding register serves all four ring counters, and neither reset
-  clears it, so a high-byte read that does not follow its own counter's
-  low-byte read returns another counter's byte, or one from before a
-  reset, with no error. The interface notes give software the read order;
-  the counter tag and valid bit are planned for a later functional
-  release, not for this speed grade. The ring node testbench does not
-  check the byte after power-up, nor a command that the core carried out
-  just before a core reset (`runs/25_ring_node_registers.rst`).
+- Release 1.5's error path from the address register through the tag
+  compare to the reply's error bit runs through four x1 spares in two
+  groups 18 um apart, and is now the block's worst setup path at +62.6 ps
+  (+28.0 ps in the flow's own timing); a later fix that touches it has
+  little room. The bench cannot see whether the core reset or a low-byte
+  read wins in the reset's first cycle, and that order rests on the
+  equivalence proofs (`runs/31_release_1_5_eco.rst`).
+- In releases 1.4 and before one holding register serves all four ring
+  counters with no tag, and neither reset clears it (the interface notes,
+  section Registers, give that behaviour).
 - The scoreboard's margins for segments cut by an event or still due at
   the end stay in ns, so at 0.8 ns they are about 10% looser in core
   cycles (`runs/26_testbench_core_period.rst`). The sign-off's gate-level
@@ -314,9 +371,11 @@ Open, and not judged by the sign-off:
   row that takes the writes of every other row of its group, or of the row
   written after it (`runs/17_testbench_invalid_entry.rst`).
 - The sign-off's DRC deck covers 44 of the die's 216 windows.
-- The release 1.2 ECO rerouted each changed net whole, so M4 and V3 changed
-  as well as V1 to M3 (`runs/19_release_1_2_eco.rst`); the next metal-only
-  change should expect the same with these scripts.
+- The release 1.5 ECO keeps the old wires of each changed net and routes
+  only the new connections, but where two neighbouring pins of one cell now
+  carry different nets it had to lay 12 unchanged nets again round them
+  (37 nets rerouted in all). The release 1.2 scripts still route each
+  changed net whole.
 
 ## Layout of the repository
 
@@ -329,7 +388,7 @@ Open, and not judged by the sign-off:
 | `sdc/` | constraints for `func` and `shift`, by clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS stages |
 | `scripts/` | the project's own checks and utilities |
-| `eco/` | scripts of the release 1.2 ECO that a later metal-only change can reuse (`eco/README.rst`) |
+| `eco/` | the release 1.5 ECO (patches, plan, wiring, stages, `eco/eco2.mk`) and the release 1.2 scripts it reuses (`eco/README.rst`) |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs (`runs.csv`) and a record of each run that decided something |
@@ -345,9 +404,12 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks, coverage and mutants at 0.8 ns, the check that the constraints' figures equal the limits, the ring node testbench, the design and bench checks at 0.88888 ns, timing of the synthesized netlist, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
-| `make` | synthesis through GDS (`build/pnr/6_final.gds`) |
-| `make signoff` | the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core889` and `make equiv-gates`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command: the sign-off's source checks, coverage and mutants at 0.8 ns, the lock, design and bench checks on the release 1.5 patched copy and its ring node testbench, the check that the constraints' figures equal the limits, the ring node testbench, the design and bench checks at 0.88888 ns, timing of the synthesized netlist, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make` | synthesis through GDS of release 1.4 (`build/pnr/6_final.gds`) and the release 1.5 ECO (`build/eco2/pnr/6_final.gds`) |
+| `make signoff` | for release 1.4: the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core889` and `make equiv-gates`; then for release 1.5: the whole sign-off of `signoff/chitwan_ipk_eco2.toml`, `make eco2-checks`, `make eco2-masks`, the patched ring node testbench and mutants and the patched copy's design and bench checks at 0.88888 ns; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco2` | the release 1.5 ECO on the release 1.4 database, in `build/eco2/` |
+| `make eco2-checks`, `make eco2-masks`, `make eco2-ring-paths`, `make eco2-picture` | the project's own checks on the ECO layout; the masks that differ from release 1.4's; the ring node's path slack before and after; a picture of the changed nets |
+| `make eco2-ring-bench`, `make eco2-ring-mutants`, `make eco2-bench-core889` | the patched ring node testbench, its 29 mutants, and the patched copy's source checks at 0.88888 ns |
 | `make checks` | the project's own checks: clock trees, Gray buses, SLVT share, M7 bands, utilization, pin sides and spare cells, scan shift, four-state run, SRAM input hold |
 | `make hold-buffers-cts`, `make hold-buffers-route` | hold cells of the tree and routing stages by path class |
 | `make ring-bench`, `make ring-mutants` | the ring node's unit testbench of its counter registers, and fifteen RTL copies that each must fail it: four in which a counter wraps again, and eleven that break the holding register, the error responses or the rejected writes |
@@ -357,11 +419,17 @@ to a folder of your choice (we keep it under `/var/cache`).
 | `make equiv-gates` | the proof that the gated RTL equals the ungated RTL of release 1.2, about 10 minutes; needs the clone's history |
 | `make power-table` | the last sign-off's power of each instance by class, unit, clock domain and register group (`POWER_INSTANCES`, `POWER_TABLE`) |
 | `make pnr-clock-power` | power of the clock network of a stage at TT, for judging a tree before routing (`POWER_STAGE=3_cts`) |
-| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table: release 1.4's in `build/handoff/`, release 1.5's in `build/eco2/handoff/` (its spare table marks the used cells with their new function) |
 | `make handoff-compare` | port arcs of every model beside the block's own timing of the same ports, per mode and corner |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
 
 A stage reruns when the content of its inputs changes, not their dates.
+
+For release 1.5, `make ci` applies the patches and runs the sign-off's lock,
+design and bench checks on `signoff/chitwan_ipk_eco2.toml` and the patched
+ring node testbench. It leaves out the ECO's synthesis and layout stages,
+its coverage and mutants, the ring node mutants, the layout checks and the
+run at 0.88888 ns, which `make signoff` runs.
 
 Flat timing across a hierarchy does not apply: the block is flat, and the
 sign-off times it as one netlist.
