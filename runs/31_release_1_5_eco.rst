@@ -323,6 +323,36 @@ nearest live edits, ``hold_core_reset_copy`` and ``hold_each_valid``.
 The top-level bench passes on the patched copy at 0.8 ns (record-1.5, 20
 of 20) and at 0.88888 ns (``make eco2-bench-core889``).
 
+Release run
+-----------
+
+Run ``release-1.5``: a clean clone of commit 1a55942 in its own folder,
+with an empty build folder, an empty ``HOME`` and ``FLOW_HOME`` unset, ran
+``make signoff SIGNOFF_ARGS=--release`` in 73.5 minutes. It rebuilt release
+1.4 with its routed DEF byte for byte that of ``record-1.4`` (sha256 prefix
+10a7d7ec47c65fc9), then the ECO with its DEF byte for byte that of
+``record-1.5`` (2707715cbe76ee69, 9 faults in round 1, 0 in round 2):
+
+.. code-block:: text
+
+   SIGNOFF PASS chitwan_ipk: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chitwan_ipk-eco2: 31 passed; not applicable: antenna, levels, faults
+   ci: 12 passed, 0 failed
+
+The twelve steps were both sign-offs, ``make checks``, the ring node bench
+and mutants, ``make bench-core889`` and ``make equiv-gates`` for release
+1.4, and ``make eco2-checks``, ``make eco2-masks``, the patched ring node
+bench and mutants and ``make eco2-bench-core889`` (design and bench) for
+release 1.5. ``make handoff handoff-compare`` on the same clone then wrote
+both releases' views, release 1.5's spare table marking the 12 used cells
+with their functions, and matched 32 of 32 arcs in each functional model
+and 48 of 48 in each shift model of both releases at SS, TT and FF.
+
+CI (``.ci/run`` on a clean clone of the same commit, empty ``HOME``, run
+``ci-22``) passed 11 of 11 steps in 11.3 minutes, the ECO configuration's
+lock, design and bench checks and the patched ring node bench among them.
+
 Not checked
 -----------
 

@@ -78,3 +78,5 @@ release-1.4,make signoff --release from a clean checkout of e5cabbb with FLOW_HO
 ci-21,.ci/run on a clean checkout of 69ec6da with an empty HOME,32,,,,,,,,runs/30_release_1_4.rst
 eco2-1,signoff all on the release 1.5 ECO layout (failed only record: no row yet),32,+62.6,0,+16.6,0,0,41365,7036,runs/31_release_1_5_eco.rst
 record-1.5,signoff all --record on the release 1.5 ECO layout,32,+62.6,0,+16.6,0,0,41365,7036,runs/31_release_1_5_eco.rst
+release-1.5,make signoff --release from a clean checkout of 1a55942 with FLOW_HOME unset (release 1.4 and the ECO),32,+62.6,0,+16.6,0,0,41365,7036,runs/31_release_1_5_eco.rst
+ci-22,.ci/run on a clean checkout of 1a55942 with an empty HOME,32,,,,,,,,runs/31_release_1_5_eco.rst

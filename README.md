@@ -21,7 +21,7 @@ DEF by `scripts/layout_image.tcl`.
 
 | Release | Commit | Core clock | Serves | Run |
 |---|---|---|---|---|
-| 1.5 | this release (ECO on the release 1.4 masks) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag | `record-1.5`, `release-1.5` |
+| 1.5 | 1a55942 (tag `v1.5`), an ECO on the release 1.4 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag | `record-1.5`, `release-1.5` |
 | 1.4 | e5cabbb (tag `v1.4`) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
 | 1.3 | 75a6956 (tag `v1.3`) | 1.125 GHz (888.88 ps) | the 1.125 GHz part | `release-1.3` |
 | 1.2, 1.1 | 23cdff9 (tag `v1.2`) | 1.125 GHz | the 1.125 GHz part | `release-1.2`, `release-1.1` |
@@ -61,7 +61,14 @@ configuration is `signoff/chitwan_ipk_eco2.toml`, with a frozen table from
 the release 1.4 DEF.
 
 Run `record-1.5`, the whole sign-off of the ECO layout, gave **SIGNOFF
-PASS** with 30 checks, and `make eco2-checks` passed on it.
+PASS** with 30 checks, and `make eco2-checks` passed on it. Release 1.5 is
+commit 1a55942 (tag `v1.5`). From a clean clone of it, with an empty build
+folder, an empty `HOME` and `FLOW_HOME` unset, `make signoff
+SIGNOFF_ARGS=--release` rebuilt release 1.4 and the ECO, each DEF byte for
+byte that of its record run, and gave **SIGNOFF PASS** on both
+configurations (30 and 31 checks, the record check 18 of 18 on each), with
+all twelve steps passed in 73.5 minutes (run `release-1.5`); `make handoff
+handoff-compare` then matched every arc of both releases.
 
 | Target | Specification | Release 1.5 (`record-1.5`) |
 |---|---|---|
