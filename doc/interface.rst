@@ -155,8 +155,8 @@ Locked, the block expects a marker slot every 1024 slots. At the expected
 slot, the four words are removed as a marker slot, whether or not they are
 markers. A marker slot with a marker on every lane is good and clears the
 miss count. An expected slot without four markers, or a marker on any lane at
-another slot, is a miss; a marker at an unexpected slot is read as an idle
-word. Two misses in a row drop lock.
+another slot, is a miss (one miss for the slot, however many of its lanes
+carry a marker); a marker at an unexpected slot is read as an idle word. Two misses in a row drop lock.
 
 Lock is also dropped when any elastic buffer overflows, when any lane is
 reset and when the core is reset. Dropping lock:
@@ -201,10 +201,15 @@ the request until the swap takes effect, the swap is *pending*: the shadow
 bank is locked, a write to it is rejected (error response, sticky flag set),
 and a second swap request has no effect. The swap takes effect at the first
 marker slot whose lane-0 marker has its swap flag set while a swap is pending.
-That marker slot restarts the calendar on the new active bank. The sender
-sets the swap flag on the marker at which it changes calendars, so both ends
-change at the same slot. A flagged marker with no swap pending changes
-nothing. Swaps must be at least two marker periods apart.
+That marker slot restarts the calendar on the new active bank. A swap
+exchanges the banks, so the shadow bank then holds the tables that were
+active. The sender sets the swap flag on the marker at which it changes
+calendars, so both ends change at the same slot. Software lets the sender
+change calendars only after it reads status bit 0 as 1. The sender then
+flags every marker from that one on until software reads bit 0 as 0. A
+flagged lane-0 marker lost to a line error (a miss) then delays the swap by
+one marker period, in which the block still reads slots by the old calendar.
+A flagged marker with no swap pending changes nothing. Swaps must be at least two marker periods apart.
 
 After a swap, the block watches one full calendar round (32 x
 ``CAL_L2_DEPTH`` data slots) and notes each channel that gets a slot. A
@@ -236,8 +241,8 @@ including the packet end leave as a short segment, padded with zero bytes.
 Bytes of the next packet that follow the end in the residue stay, moved to
 the front of the residue. A flush and a full segment never fall in one slot.
 A slot with no valid bytes and no packet end in the residue changes nothing.
-So a packet's tail leaves no later than the channel's next data slot after
-it.
+So a packet's tail leaves with the channel's next data slot that brings no
+valid bytes, or sooner in a segment that the next packet's bytes fill.
 
 Segment descriptor
 ~~~~~~~~~~~~~~~~~~
@@ -290,10 +295,10 @@ flight, so the queue never overflows. While ``seg_ready`` stays low the
 block stops reading slots and the elastic buffers fill. A stall longer than
 the buffers' spare depth overflows one of them: the lane's newest words are
 discarded, the overflow counter counts, and lock drops before any slot with a
-missing word is read. With 48 words of skew the earliest lane has about 6
-spare entries, so a stall of 8 queue entries plus about 8 core cycles
-(about 20 core cycles) is always absorbed; with little skew, about 70 core
-cycles.
+missing word is read. With 48 words of skew, a single stall of up to 13
+core cycles at 1.125 GHz, or 16 at 1.25 GHz, is always absorbed once the
+buffers have caught up from the last one (the specification, section Stall
+tolerance, derives the figures); with little skew, about 70 core cycles.
 
 Latency
 ~~~~~~~
@@ -348,11 +353,12 @@ four consecutive valid bytes.
 
 A node passes a response frame on unchanged. It passes a request frame whose
 hop count is not 0 with the hop count lowered by one. It executes a request
-frame whose hop count is 0 and sends on the response: byte 1 with the
-response bit set and the error bit as below, byte 3 holding the read data
-(reads) or the written data (writes). A node stores a whole frame before it
-sends it on: a passed frame's first byte leaves two ring cycles after its last
-byte arrives, and a fragment's three cycles after. A response leaves at most
+frame whose hop count is 0 and sends on the response: bytes 0 and 2 as in
+the request, byte 1 with the response bit set and the error bit as below,
+byte 3 holding the read data (reads) or the written data (writes). A node
+stores a whole frame before it sends it on: the next node samples a passed
+frame's first byte at the second ``ring_clk`` edge after the one at which
+this node sampled its last byte, and a fragment's at the third. A response leaves at most
 20 ring cycles after the last byte of its request.
 
 The ring master must leave at least 24 idle ring cycles after each frame. A
@@ -362,8 +368,8 @@ otherwise dropped.
 
 An error response is given to a write to a locked shadow bank, to a write of
 a level-2 entry beyond ``CAL_L2_DEPTH``, to a write to a read-only register, to
-an address that is not mapped, and while the core is in reset. While the ring node itself is in reset,
-``ring_out_valid`` is 0 and nothing is taken from ``ring_in``.
+an address that is not mapped, and while the core is in reset. While the
+ring node itself is in reset, nothing is taken from ``ring_in``.
 
 Registers
 ~~~~~~~~~
@@ -403,7 +409,8 @@ Registers
      - read
      - 0
 
-Reads of a write-only address return 0 with no error. Every other access
+Reads of a write-only address return 0 with no error, and so do reads of a
+level-2 address with e from ``CAL_L2_DEPTH`` to 31. Every other access
 that the table does not list gets an error response: a read or write of an
 unmapped address, and a write to a read-only address (``0x210`` to
 ``0x219``). The data of an error response to a read is 0, and the response
@@ -578,6 +585,9 @@ Requests that meet
      - No effect
    * - Flagged marker with no swap pending
      - No effect
+   * - Swap request and a flagged marker slot in one cycle
+     - The order is free: the swap takes effect at that marker slot or at
+       the next flagged one
    * - Elastic-buffer write and read of one word
      - Cannot happen: the write side writes only below the synchronized read
        pointer plus 64
@@ -588,17 +598,22 @@ Resets
 ------
 
 Each domain has its own active-low reset. A reset is asserted
-asynchronously at the pin. Inside its own domain it acts at once and is
-released two clock cycles after the pin rises. Where a reset reaches a
+asynchronously at the pin. Inside its own domain it acts from the first
+edge of its clock after the pin falls: nothing is taken at that edge, and
+``seg_valid`` and ``ring_out_valid`` are 0 after it. It is released two
+clock cycles after the pin rises. Where a reset reaches a
 domain that keeps running, both its assertion and its release pass through a
 two-stage synchronizer first. A reset pin must stay low for at least 64 ns.
 
 A side of a crossing that enters reset stops its transfers at once, but
 clears its pointer or handshake only after the other side has seen the
-reset: the write side of an elastic buffer clears its write pointer four
-``rx_clkN`` cycles after its reset starts, and the read side its read pointer
-six ``core_clk`` cycles after. So neither side ever samples a pointer that
-jumps by more than one step while it is running.
+reset. The write side of an elastic buffer clears its write pointer at the
+fourth ``rx_clkN`` edge after its reset starts, 3 to 4 cycles (3.6 to 4.8
+ns) later, and the core sees a lane reset within 2.7 ns at 1.125 GHz (2.4
+ns at 1.25 GHz). The read side clears its read pointer at the sixth
+``core_clk`` edge, 5 to 6 cycles later (4.4 to 5.3 ns at 1.125 GHz, 4.0 to
+4.8 ns at 1.25 GHz), and a lane sees the core reset within 3.6 ns. So
+neither side ever samples a pointer that jumps while it is running.
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +627,9 @@ jumps by more than one step while it is running.
        relocks at its next marker after both sides are out of reset
    * - ``core_rst_n``
      - everything on ``core_clk`` but the counters' holding register and its
-       tag: lock, calendars (every entry invalid), channel-valid bits,
-       pipeline, queue, counters, and from release 1.5 the holding
-       register's valid bit
+       tag: lock, calendars (every level-2 entry invalid and every level-1
+       entry group 0, in both banks), channel-valid bits, pipeline, queue,
+       counters, and from release 1.5 the holding register's valid bit
      - every lane's write side is held in reset until the core is out of
        reset; the ring node answers with an error and abandons a command in
        flight
@@ -623,12 +638,14 @@ jumps by more than one step while it is running.
      - core: a command in flight from the ring is abandoned (a write that the
        core has not yet taken is not made)
 
-While the core is in reset, ``seg_valid`` is 0. While a lane is in reset, its
-words are discarded. While the ring node is in reset, ``ring_out_valid`` is 0.
-In the first cycle after any reset ends, the logic behind each port accepts
+While a lane is in reset, its words are discarded. Counting the first edge
+of its clock after the pin rises as edge 1, the domain works normally from
+edge 3 (edge 4 when the pin rises within the synchronizer's setup time of
+edge 1). A lane word or ring byte sampled at edge 3 is taken, and one
+sampled at edge 2 is not. From then on the logic behind each port accepts
 its normal traffic: lane words are written (a lane that has just left reset
 discards words until its next marker, since lock needs one), ``seg_ready`` is
-obeyed, and a ring frame starting in that cycle is taken.
+obeyed, and a ring frame is taken.
 
 Test mode
 ---------

@@ -74,7 +74,8 @@ Units
    * - Segment queue
      - ``u_seg_queue``
      - ``core_clk``
-     - eight entries and the output register of the segment port
+     - seven entries and the output register of the segment port, 8
+       segments in all
    * - Ring node
      - ``u_ring``
      - ``ring_clk``, ``core_clk``
@@ -275,13 +276,26 @@ segment waits, so the check passes in every cycle with 2 entries to spare.
 Stall tolerance
 ~~~~~~~~~~~~~~~
 
-When ``seg_ready`` goes low, the deskew can still issue up to 8 slots
-against the queue's credits and then stops. At full skew the earliest lane
-has 6 spare entries, and those 8 slots free 8 more. The lane fills at 0.74
-words per core cycle, so (6 + 8) / 0.74 = 19 core cycles of stall, about 20,
-are absorbed. A longer stall overflows the buffer and drops lock, as the
-interface specification describes. With less skew the margin grows by one
-entry for each word of skew less.
+A lane brings r words per core cycle: 0.74 at 1.125 GHz and 0.66 at 1.25
+GHz. When ``seg_ready`` falls in steady state, the slots in flight in cycles
+1 to 5 and the segment in the output register already hold 1 + 5r of the 8
+credits, so only 7 - 5r more slots are read, 3 or 4. At 48 words of skew
+the earliest lane holds 48 words more than the latest, plus the 5r words
+that arrive while the latest lane's newest word reaches its head register
+(two synchronizer stages, a cycle for a metastable stage to resolve, the
+binary register and the head register). When ``seg_ready`` rises after a
+stall of N core cycles, the next slot is read 2 cycles later, and the write
+side sees that read up to 4 lane cycles after it, through its synchronizer.
+The earliest lane therefore overflows when::
+
+   48 + 5r + r (N + 2) + 4 - (7 - 5r) > 64, that is when N > 19 / r - 12.
+
+A single stall of up to 13 core cycles at 1.125 GHz, or up to 16 at 1.25
+GHz, is always absorbed, once the buffers have caught up from the last one.
+A longer stall may overflow the buffer and drop lock, as the interface
+specification describes. With less skew the margin grows by one word for
+each word of skew less, and with little skew a stall of about 70 core cycles
+is absorbed.
 
 Calendar
 --------
@@ -372,7 +386,9 @@ each period and hold uncertainty is 8 ps on every clock.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, all six clocks run at 250 MHz (4000 ps, 120 ps uncertainty), and
-``scan_en`` and ``test_mode`` are 1 by case analysis.
+``scan_en`` and ``test_mode`` are 1 by case analysis. Between the modes the
+clocks may change in any order. After ``shift``, all six resets are asserted
+before functional use, as at power-up.
 
 Scan
 ~~~~
@@ -462,12 +478,14 @@ lane reset (synchronized to ``core_clk``) is asserted. A side that enters
 reset stops its transfers at once and clears its pointer only after the
 other side has seen the reset:
 
-* The write side clears its write pointer 4 ``rx_clkN`` cycles (4.8 ns)
-  after its reset starts. The core sees a lane reset within 3 core cycles
-  (2.7 ns at 1.125 GHz, 2.4 ns at 1.25 GHz).
-* The read side clears its read pointer 6 ``core_clk`` cycles (5.3 ns at
-  1.125 GHz, 4.8 ns at 1.25 GHz) after its reset starts. A lane sees the
-  core reset within 3 ``rx_clkN`` cycles (3.6 ns).
+* The write side clears its write pointer at the fourth ``rx_clkN`` edge
+  after its reset starts, 3 to 4 cycles (3.6 to 4.8 ns) later. The core
+  sees a lane reset within 3 core cycles (2.7 ns at 1.125 GHz, 2.4 ns at
+  1.25 GHz), less than the earliest clear at 3.6 ns.
+* The read side clears its read pointer at the sixth ``core_clk`` edge
+  after its reset starts, 5 to 6 cycles (4.4 to 5.3 ns at 1.125 GHz, 4.0
+  to 4.8 ns at 1.25 GHz) later. A lane sees the core reset within 3
+  ``rx_clkN`` cycles (3.6 ns), less than the earliest clear at 4.0 ns.
 
 So neither side samples a pointer that jumps while it runs. The ring
 crossing is a four-phase handshake, and both of its ends go idle on either
