@@ -35,9 +35,11 @@ foreach lane {0 1 2 3} {
     set_max_delay -ignore_clock_latency -from $read_gray -to $read_gray_stage1 $lane_period
     set_false_path -hold -from $read_gray -to $read_gray_stage1
 
-    # Sideband flops are written a lane cycle before the Gray pointer that
-    # makes them readable, and the pointer takes two more core cycles to
-    # pass its synchronizer, so one core period is a safe bound.
+    # Entry e's sideband flops load at the rx_clk edge that moves the Gray
+    # pointer past e, a little after it, since they sit on a gated branch.
+    # The head register reads entry e no earlier than three core edges after
+    # the first synchronizer stage captures that pointer, so one core
+    # period is a safe bound.
     set_max_delay -ignore_clock_latency -from $sideband -to [get_clocks core_clk] $core_period
     set_false_path -hold -from $sideband -to [get_clocks core_clk]
 
