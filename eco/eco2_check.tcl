@@ -1,4 +1,4 @@
-# ECO 2, routing check of a spliced DEF
+# Routing check of a metal-only ECO's spliced DEF (releases 1.5 and 1.6)
 # Writes the report that the next round of eco/eco2_wires.py reads.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]

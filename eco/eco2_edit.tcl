@@ -1,8 +1,9 @@
-# ECO 2, netlist edits on the routed release 1.4 database
+# Netlist edits of a metal-only ECO on a routed database (releases 1.5 and 1.6)
 # Wires stay as they are: eco/eco2_wires.py cuts back the nets that lose
 # pins and routes the new connections alone.
 
 set out_dir $::env(ECO_DIR)
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "eco2"}]
 file mkdir $out_dir
 
 set_thread_count $::env(PNR_THREADS)
@@ -90,6 +91,6 @@ foreach net $held_nets {
     $net setDoNotTouch 1
 }
 
-write_db $out_dir/eco2_edit.odb
-write_def $out_dir/eco2_edit.def
+write_db $out_dir/${stem}_edit.odb
+write_def $out_dir/${stem}_edit.def
 puts "ECO edits: [llength $eco_spares] spares, [llength $eco_new_nets] new nets, [llength $eco_connections] pins"

@@ -1,4 +1,4 @@
-# ECO 2, final database of release 1.5
+# Final database of a metal-only ECO (releases 1.5 and 1.6)
 # The routed branches are spliced into the edited DEF by eco/eco2_wires.py.
 # A DEF written from the release database reads back byte for byte, so the
 # DEF carries the whole layout.
@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow timing.tcl]
 
 set out_dir $::env(ECO_DIR)
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "eco2"}]
+set title "ECO [string range $stem 3 end]"
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
@@ -19,16 +21,29 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(ECO_SPLICED_DEF)
 source $::env(ECO_PLAN_TCL)
 
-# The spares that the ECO left unused stay dont_touch for the next fix
+# The spares that no ECO has used stay dont_touch for the next fix. An
+# earlier ECO's table (ECO_USED_SPARES) names the cells that it used.
+set used_before {}
+if {[info exists ::env(ECO_USED_SPARES)] && $::env(ECO_USED_SPARES) ne ""} {
+    set fh [open $::env(ECO_USED_SPARES)]
+    foreach line [lrange [split [string trim [read $fh]] "\n"] 1 end] {
+        lappend used_before [lindex [split $line ,] 0]
+    }
+    close $fh
+    if {[llength $used_before] == 0} {
+        error "no spares in $::env(ECO_USED_SPARES)"
+    }
+}
 set block [ord::get_db_block]
 set untouched 0
 foreach inst [$block getInsts] {
-    if {[string match "${spare_prefix}_*" [$inst getName]] && [$inst getName] ni $eco_spares} {
+    set name [$inst getName]
+    if {[string match "${spare_prefix}_*" $name] && $name ni $eco_spares && $name ni $used_before} {
         $inst setDoNotTouch 1
         incr untouched
     }
 }
-puts "ECO finish: [llength $eco_spares] spares used, $untouched left dont_touch"
+puts "ECO finish: [llength $eco_spares] spares used, [llength $used_before] used before, $untouched left dont_touch"
 
 set ::clock_tree_built 1
 read_flow_constraints
@@ -65,8 +80,8 @@ write_spef $out_dir/5_final.spef
 read_corner_spef $out_dir/5_final.spef
 read_flow_constraints_timed
 
-write_slack_report $report_dir/timing_final.rpt "ECO 2 routes, extracted"
-write_clock_report $report_dir/clocks_final.rpt "ECO 2 routes, extracted"
+write_slack_report $report_dir/timing_final.rpt "$title routes, extracted"
+write_clock_report $report_dir/clocks_final.rpt "$title routes, extracted"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/worst_setup_final.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/worst_hold_fast_final.rpt
 report_checks -path_delay min -corner slow -group_path_count 5 -format end > $report_dir/worst_hold_slow_final.rpt

@@ -1,4 +1,4 @@
-# ECO 2, routing of the new connections alone
+# Routing of a metal-only ECO's new connections alone (releases 1.5 and 1.6)
 # The scratch DEF holds every net as fixed special shapes. A net that gains
 # pins is routed only between its new pins and one pin that it keeps, with
 # its own old wires held under its name, so the router may run over them.
@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set out_dir $::env(ECO_DIR)
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "eco2"}]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
@@ -38,12 +39,12 @@ set_routing_layers -signal $eco_layers
 set_global_routing_layer_adjustment $eco_layers $global_route_adjustment
 
 set start [clock seconds]
-global_route -congestion_report_file $report_dir/congestion_eco2.rpt -allow_congestion -verbose
+global_route -congestion_report_file $report_dir/congestion_${stem}.rpt -allow_congestion -verbose
 puts "ECO route: global route took [expr {[clock seconds] - $start}] s"
 
 set start [clock seconds]
-detailed_route -output_drc $report_dir/drc_eco2.rpt -droute_end_iter $detailed_route_iterations \
+detailed_route -output_drc $report_dir/drc_${stem}.rpt -droute_end_iter $detailed_route_iterations \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 puts "ECO route: detailed route took [expr {[clock seconds] - $start}] s"
 
-write_def $out_dir/eco2_routed.def
+write_def $out_dir/${stem}_routed.def

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Wiring of ECO 2: the old wires of every changed net are kept where they
+"""Wiring of a metal-only ECO: the old wires of every changed net are kept where they
 still serve, and only the new connections are routed.
 
 prune    cuts back the wires of each net that lost pins to what still joins
@@ -96,6 +96,26 @@ def components(def_text):
                              def_text[start:end], re.M):
         placed[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
     return placed
+
+
+def block_masters(lef_paths):
+    """Macros of CLASS BLOCK, whose pins the ECO's layers may not reach."""
+    masters = set()
+    for path in lef_paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:2] == ["CLASS", "BLOCK"] and macro:
+                masters.add(macro)
+    return masters
+
+
+def reaches_block(block, placed, masters):
+    """Whether a net has a pin on a macro of CLASS BLOCK."""
+    connections, _, _ = parse_net(block)
+    return any(placed.get(instance, ("",))[0] in masters for instance, _ in connections)
 
 
 def pin_rects(instance, pin, placed, cell_pins, sizes, dbu):
@@ -463,6 +483,9 @@ FAULT_MARGIN = 60
 # one that runs over both pins of the fault can leave them a single track.
 FAULT_MARGIN_OTHER = 150
 FAULT_REACH = 2000
+# A net is looked at for wires over a moved pin when one of its points
+# shares a row or column band this wide with the pin
+CLEAR_REACH = 2000
 
 
 def read_faults(path, dbu):
@@ -531,6 +554,7 @@ def prune_stage(args):
     gained = plan["gained"]
     new_nets = set(plan["new_nets"])
     escaped = {cell.replace("\\", ""): cell for cell in placed}
+    masters = block_masters(args.lef)
 
     def rects_of(item):
         instance, pin = item.rsplit("/", 1)
@@ -540,15 +564,29 @@ def prune_stage(args):
     # and M2. Where a spare pin gains a connection, the tie wires over it
     # are cut as well, since they would shut in its access, and the router
     # joins what is left of the tie net again.
+    # With --clear-moved-pins, the same holds for every pin that moves to
+    # another net, and the wires of any net over it are cut.
     spare_pins = {item: rects_of(item) for items in gained.values() for item in items
-                  if item.startswith(f"{args.spare_prefix}_")}
+                  if item.startswith(f"{args.spare_prefix}_")
+                  or (args.clear_moved_pins and item.rsplit("/", 1)[0] in escaped)}
+    reach = [(min(r[1] for r in rects) - CLEAR_REACH, min(r[2] for r in rects) - CLEAR_REACH,
+              max(r[3] for r in rects) + CLEAR_REACH, max(r[4] for r in rects) + CLEAR_REACH)
+             for rects in spare_pins.values() if rects]
     start, end = hw.sections(text, "NETS")
     blocks = hw.net_blocks(text[start:end])
     blocked = {}
     for block in blocks:
         name = hw.entry_name(block).replace("\\", "")
-        if name not in lost or "+ ROUTED" not in block:
+        if "+ ROUTED" not in block:
             continue
+        if name not in lost:
+            if not args.clear_moved_pins:
+                continue
+            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", block)]
+            if not any(box[0] <= x <= box[2] or box[1] <= y <= box[3] for box in reach for x, y in points):
+                continue
+            if reaches_block(block, placed, masters):
+                continue
         connections, elements, _ = parse_net(block)
         own = {f"{instance.replace(chr(92), '')}/{pin}" for instance, pin in connections}
         for index, element in enumerate(elements):
@@ -571,6 +609,9 @@ def prune_stage(args):
             if name in set(plan["new_nets"]) or "+ ROUTED" not in block:
                 continue
             points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", block)]
+            # A macro's pins lie above the ECO's layers, so its nets are never cut
+            if reaches_block(block, placed, masters):
+                continue
             if not any(box[0] - FAULT_REACH <= x <= box[2] + FAULT_REACH or box[1] - FAULT_REACH <= y <= box[3]
                        + FAULT_REACH for _, _, box in faults for x, y in points):
                 continue
@@ -608,7 +649,7 @@ def prune_stage(args):
             if dropped:
                 reasons.append(f"{len(dropped)} pins moved off")
             if cut:
-                reasons.append(f"{len(cut)} over a spare pin that gains a connection or at a fault")
+                reasons.append(f"{len(cut)} over a pin that gains a connection or at a fault")
             report.append(f"{name}: {len(elements) - len(kept)} of {len(elements)} wire elements cut "
                           f"({', '.join(reasons)})")
         body = head.rstrip().rstrip(";").rstrip()
@@ -678,7 +719,7 @@ def prune_stage(args):
     changed = sorted(set(lost) | set(gained) | set(blocked))
     Path(args.changed_nets).write_text("".join(f"{name}\n" for name in changed))
     report.append(f"{len(changed)} nets changed ({len(lost)} lose pins, {len(gained)} gain pins, "
-                  f"{len(blocked)} had wires over a spare pin that gains a connection); {len(routed)} nets to route, "
+                  f"{len(blocked)} had wires over a pin that gains a connection); {len(routed)} nets to route, "
                   f"{len(held)} nets held")
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
@@ -747,6 +788,8 @@ def main():
     parser.add_argument("--spare-prefix", default="spare")
     parser.add_argument("--top-layer", default="M3", help="top layer that the ECO routes on")
     parser.add_argument("--fix-drc", action="append", help="prune: routing check report of an earlier round")
+    parser.add_argument("--clear-moved-pins", action="store_true",
+                        help="prune: cut the wires of any net over a pin that moves to another net")
     parser.add_argument("--routed-nets", required=True, help="the nets that the router is to route")
     parser.add_argument("--changed-nets", required=True, help="every net whose wiring the ECO changes")
     parser.add_argument("--routed", help="splice: the scratch DEF after routing")
