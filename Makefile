@@ -5,7 +5,8 @@ BUILD  := build
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all FORCE views views-update synth syn-trial syn-sta equiv early early-synth signoff ci clean-syn clean-eq
+.PHONY: all FORCE views views-update synth syn-trial syn-sta equiv early early-synth signoff signoff-earlier ci \
+	clean-syn clean-eq
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -158,27 +159,39 @@ early: $(PLACED_DEF)
 early-synth: $(SYN_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST)
 
-# The whole sign-off, the project's own checks, the ring node's testbench
-# with its mutants, the source checks at 0.88888 ns (the 1.125 GHz grade)
-# and the clock-gate equivalence, from whatever the flow must rebuild, for
-# release 1.4 and then for the ECO of release 1.5 on its layout; all run to
-# their end, and any failing fails the target. A release run records its
-# figures: make signoff SIGNOFF_ARGS=--record
+# The whole sign-off of release 1.6 (the ECO on release 1.5's layout), its
+# own checks, the paths behind the head markers, the masks against release
+# 1.5, the ring node's testbench with its mutants, the source checks at
+# 0.88888 ns (the 1.125 GHz grade), the new tests' misses on the unmended
+# source and the clock-gate equivalence, from whatever must be rebuilt; all
+# run to their end, and any failing fails the target. A release run records
+# its figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
 signoff: all views sdc-limits
+	scripts/ci_steps.sh \
+		"$(SIGNOFF) run $(ECO3_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
+		"$(MAKE) eco3-checks" \
+		"$(MAKE) eco3-masks" \
+		"$(MAKE) eco3-paths" \
+		"$(MAKE) eco2-ring-bench" \
+		"$(MAKE) eco2-ring-mutants" \
+		"$(MAKE) eco3-bench-core889 ECO3_CORE889_CHECKS=design,bench" \
+		"$(MAKE) eco3-bench-before" \
+		"$(MAKE) equiv-gates"
+
+# The sign-offs of releases 1.4 and 1.5, which main still builds, with the
+# steps that went with them
+signoff-earlier: all views sdc-limits
 	scripts/ci_steps.sh \
 		"$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
 		"$(MAKE) checks" \
 		"$(MAKE) ring-bench" \
 		"$(MAKE) ring-mutants" \
 		"$(MAKE) bench-core889" \
-		"$(MAKE) equiv-gates" \
 		"$(SIGNOFF) run $(ECO2_CONFIG) -j 8 $(SIGNOFF_ARGS)" \
 		"$(MAKE) eco2-checks" \
 		"$(MAKE) eco2-masks" \
-		"$(MAKE) eco2-ring-bench" \
-		"$(MAKE) eco2-ring-mutants" \
 		"$(MAKE) eco2-bench-core889 ECO2_CORE889_CHECKS=design,bench"
 
 # The source checks with core_clk at 0.88888 ns (1.125 GHz), the first speed
@@ -204,12 +217,14 @@ sdc-limits-update:
 	$(PYTHON) scripts/gen_sdc_limits.py
 
 # Continuous integration: the sign-off's source checks, the same on the
-# patched copy of release 1.5 with its ring node testbench, the constraints'
-# figures, the ring node's testbench, the top-level testbench at 0.88888 ns,
-# the flow through placement with its own checks, equivalence of the placed
-# netlist, and the early sign-off of the placed layout
+# patched copies of releases 1.5 and 1.6 with the ring node's testbench and
+# the new tests' misses on the unmended source, the constraints' figures,
+# the ring node's testbench, the top-level testbench at 0.88888 ns, the flow
+# through placement with its own checks, equivalence of the placed netlist,
+# and the early sign-off of the placed layout
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO2_CHECKS ?= lock,design,bench
+CI_ECO3_CHECKS ?= lock,design,bench
 
 ci:
 	scripts/ci_steps.sh \
@@ -217,6 +232,9 @@ ci:
 		"$(MAKE) eco2-source" \
 		"$(SIGNOFF) run $(ECO2_CONFIG) --only $(CI_ECO2_CHECKS) -j 8 --out $(BUILD)/signoff/ci-eco2" \
 		"$(MAKE) eco2-ring-bench" \
+		"$(MAKE) eco3-source" \
+		"$(SIGNOFF) run $(ECO3_CONFIG) --only $(CI_ECO3_CHECKS) -j 8 --out $(BUILD)/signoff/ci-eco3" \
+		"$(MAKE) eco3-bench-before" \
 		"$(MAKE) sdc-limits" \
 		"$(MAKE) ring-bench" \
 		"$(MAKE) bench-core889 CORE889_CHECKS=design,bench" \
@@ -243,5 +261,6 @@ include scripts/ring_bench.mk
 include scripts/gates_equiv.mk
 include scripts/power.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 all: synth $(FLOW_LAST)
