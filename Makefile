@@ -163,7 +163,7 @@ early-synth: $(SYN_NETLIST)
 # own checks, the paths behind the head markers, the masks against release
 # 1.5, the ring node's testbench with its mutants, the source checks at
 # 0.88888 ns (the 1.125 GHz grade), the new tests' misses on the unmended
-# source and the clock-gate equivalence, from whatever must be rebuilt; all
+# source and on edits of the drain logic, and the clock-gate equivalence, from whatever must be rebuilt; all
 # run to their end, and any failing fails the target. A release run records
 # its figures: make signoff SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
@@ -178,6 +178,7 @@ signoff: all views sdc-limits
 		"$(MAKE) eco2-ring-mutants" \
 		"$(MAKE) eco3-bench-core889 ECO3_CORE889_CHECKS=design,bench" \
 		"$(MAKE) eco3-bench-before" \
+		"$(MAKE) eco3-drain-mutants" \
 		"$(MAKE) equiv-gates"
 
 # The sign-offs of releases 1.4 and 1.5, which main still builds, with the
@@ -218,7 +219,8 @@ sdc-limits-update:
 
 # Continuous integration: the sign-off's source checks, the same on the
 # patched copies of releases 1.5 and 1.6 with the ring node's testbench and
-# the new tests' misses on the unmended source, the constraints' figures,
+# the new tests' misses on the unmended source and on edits of the drain
+# logic, the constraints' figures,
 # the ring node's testbench, the top-level testbench at 0.88888 ns, the flow
 # through placement with its own checks, equivalence of the placed netlist,
 # and the early sign-off of the placed layout
@@ -235,6 +237,7 @@ ci:
 		"$(MAKE) eco3-source" \
 		"$(SIGNOFF) run $(ECO3_CONFIG) --only $(CI_ECO3_CHECKS) -j 8 --out $(BUILD)/signoff/ci-eco3" \
 		"$(MAKE) eco3-bench-before" \
+		"$(MAKE) eco3-drain-mutants" \
 		"$(MAKE) sdc-limits" \
 		"$(MAKE) ring-bench" \
 		"$(MAKE) bench-core889 CORE889_CHECKS=design,bench" \

@@ -18,7 +18,7 @@ ECO3_CONFIG  := signoff/$(DESIGN)_eco3.toml
 
 # The patched testbench's new checks run inside existing runs, since the
 # bench has twelve at most: each entry adds a plusarg to the run of a test
-ECO3_RUNS := overflow:+then=stall_marker reset_ring:+first=shift_clocks reset_ring:+then=mode_changes
+ECO3_RUNS := reset_lane:+then=stall_marker recur:+first=shift_clocks directed:+then=mode_changes
 ECO3_HOSTS = $(sort $(foreach run,$(ECO3_RUNS),$(firstword $(subst :, ,$(run)))))
 
 # Patched copy of the RTL, the model and the testbench
@@ -194,6 +194,18 @@ eco3-bench-before: $(MACRO_MODELS) $(ECO3_DESIGN)
 		--runs-from $(ECO3_DESIGN) $(addprefix --run ,$(ECO3_HOSTS)) --period-ns 0.8 --period-ns 0.88888 --simulator "$(SIM_CMD)" \
 		--work $(ECO3_BEFORE_DIR)/runs --report $(ECO3_BEFORE_DIR)/misses.rpt
 
+# Edits of the drain logic, each of which the stall check must catch
+.PHONY: eco3-drain-mutants
+
+ECO3_MUTANTS_DIR := $(ECO3_DIR)/drain_mutants
+
+eco3-drain-mutants: $(MACRO_MODELS) $(ECO3_DESIGN)
+	$(PYTHON) eco/drain_mutants.py --mutants tests/cases/drain_mutants.json --source $(ECO3_SOURCE) \
+		--work $(ECO3_MUTANTS_DIR)/runs --report $(ECO3_MUTANTS_DIR)/mutants.rpt -- \
+		--design design.json $(addprefix --cell-model ,$(KIT_VERILOG)) \
+		$(addprefix --macro-model ,$(abspath $(MACRO_MODELS))) --runs-from $(ECO3_DESIGN) \
+		--period-ns 0.8 --simulator "$(SIM_CMD)"
+
 # Setup and hold of the registers behind the head markers at SS and FF,
 # before and after, and of the drain flags
 .PHONY: eco3-paths
@@ -219,7 +231,7 @@ eco3-masks: eco2-gds eco3-gds
 		--report $(ECO3_CHECKS_DIR)/masks.rpt
 
 # Picture of the changed nets alone over the lanes' read side
-ECO3_PICTURE_AREA ?= 0 0 100 100
+ECO3_PICTURE_AREA ?= 30 50 56 74
 
 eco3-picture: $(ECO3_FINAL) eco/eco2_image.tcl eco/hold_wires.py
 	@mkdir -p $(ECO3_PNR)/images
