@@ -176,9 +176,14 @@ Second review
      - The queue has 8 entries and a slot is issued only when the free
        entries cover the slots in flight. An overflowing elastic buffer
        discards the newest word and counts, and lock drops before a slot
-       with a missing word is read.
-     - ``overflow``, ``ready``
-     - met: ``overflow`` and ``ready`` pass (signoff-1)
+       with a missing word is read. From release 1.6 the search first drops
+       every word that the overflowed lane holds, so the next lock is on
+       markers written after the lost words.
+     - ``stall_marker``, ``overflow``, ``ready``
+     - met from release 1.6: ``stall_marker`` passes on the release 1.6
+       source (eco3-1) and fails on release 1.5's
+       (``make eco3-bench-before``); ``overflow`` and ``ready`` pass
+       (signoff-1)
    * - C3
      - A flush leaves the length forwarded to the channel's next slot
        unchanged, so that slot is placed behind bytes that already left.

@@ -53,6 +53,15 @@ handoff`` writes release 1.5's views in ``build/eco2/handoff/`` from the ECO
 layout, beside release 1.4's, and its sign-off figures name run
 ``record-1.5``.
 
+Release 1.6 is a metal-only change on the release 1.5 masks: after an
+elastic-buffer overflow the search drops the words that the overflowed lane
+holds before its markers count again (the specification, section Loss of
+lock). V1, M2, V2 and M3 differ; every base layer, M1, V3 and every layer
+above, the pins, the places and the clock trees are those of release 1.5,
+and so of release 1.4. ``make handoff`` writes release 1.6's views in
+``build/eco3/handoff/`` from the ECO layout, and its sign-off figures name
+run ``eco3-1``.
+
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build
 that names them.

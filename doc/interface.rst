@@ -167,6 +167,14 @@ reset and when the core is reset. Dropping lock:
   zero state and drops bytes until a packet start,
 * and starts a new search.
 
+After an overflow, from release 1.6, the search first drops every word that
+the overflowed lane still holds and counts that lane's markers only from the
+first word written after the lost ones, so the block locks only on markers
+written after the loss. The drain takes at most about 250 core cycles.
+Releases 1.5 and before can lock at once on a marker that waited ahead of
+the lost words, and then read that lane out of step until two misses drop
+lock a marker period later.
+
 Segments already in the segment queue are still delivered. A packet that was
 open when lock dropped is never completed: its later bytes are dropped, and
 the next segment of that channel starts with a new packet and sequence number
@@ -295,7 +303,7 @@ flight, so the queue never overflows. While ``seg_ready`` stays low the
 block stops reading slots and the elastic buffers fill. A stall longer than
 the buffers' spare depth overflows one of them: the lane's newest words are
 discarded, the overflow counter counts, and lock drops before any slot with a
-missing word is read. With 48 words of skew, a single stall of up to 13
+missing word is read (see Lock for the search that follows). With 48 words of skew, a single stall of up to 13
 core cycles at 1.125 GHz, or 16 at 1.25 GHz, is always absorbed once the
 buffers have caught up from the last one (the specification, section Stall
 tolerance, derives the figures); with little skew, about 70 core cycles.

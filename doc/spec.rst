@@ -261,8 +261,25 @@ old bytes to new ones.
 An overflowing write side discards the newest word and sends a toggle to the
 core through a synchronizer. The missing word would follow the 64 words
 already in the buffer, so at least 64 slots pass before it is due to be
-read. The toggle reaches the core in about three core cycles, so lock drops
-long before a slot with a missing word is read.
+read in locked order. The toggle reaches the core in about three core
+cycles, so lock drops long before that.
+
+The search that follows must not align the lanes on a marker written before
+the lost words, or the lane would be read short of them. From release 1.6,
+the deskew therefore sets the lane's drain flag at the overflow pulse. While it is set, the
+search ignores the lane's markers and drops every word the lane holds, and
+the flag clears in the first cycle in which the lane shows no head. The
+write pointer stopped a lane cycle before the toggle moved, so the core's
+copy of it is past the lost words when the pulse arrives, and the buffer
+shows no head only once every word written before them has gone. The core
+reads faster than a lane writes, so the drain takes at most about 250 core
+cycles (64 words at a net 0.26 to 0.34 words per cycle), well within a
+marker period, and the next lock is on markers written after the loss. The
+flag changes nothing while the block is locked, because the pulse that sets
+it drops lock in the same cycle. Releases 1.5 and before have no drain flag.
+There a marker that waits ahead of the lost words can align the lanes at
+once, and the slots after it are read with that lane out of step until two
+misses drop lock a marker period later.
 
 Segment queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -930,3 +947,29 @@ again whole on M2 to M4, the ECO keeps the old wires of each changed net,
 cuts back only the branches that led to pins the net lost, and routes only
 the new connections, on M2 and M3. The unused spares stay tied and
 dont_touch for the next fix.
+
+Release 1.6 mends one fault after the masks of release 1.5, on every
+instance, as a metal-only ECO on the release 1.5 layout with its spare
+cells: after an elastic-buffer overflow the search could lock on a marker
+that waited ahead of the lost words and read the lane out of step. Each
+lane now has a drain flag (section Loss of lock). Its RTL change is a
+second patch on the copy that carries release 1.5's. The same patch makes
+the lane receive unit's pointer assertion hold in ``shift`` and while the
+clocks change between modes, which changes no logic.
+
+The four drain flags are spare ``DFFHQNx1`` cells in the two spare groups
+nearest the lanes' head registers, two lanes to a group. A flag's next
+state is a spare ``OAI21`` of the flag and the lane's head-valid and
+overflow registers, all taken from inverted outputs (an ``OAI22`` with one
+input left on its low tie serves the second lane of a group). A spare
+``INVx2`` and ``NAND2`` give the inverse of the masked marker, which takes
+the place of the raw marker at every pin of the deskew but the head
+register's own hold path and the swap's. Where a gate reads the marker
+itself (lane 2), a spare ``NOR2`` of the raw inverse and the flag gives it
+in one gate, with the flag inverted once more by a spare ``AOI22``. Eighteen
+spares are used, thirty in all with release 1.5's.
+
+The fix changes V1, M2, V2 and M3 again and holds every other layer. A pin
+that moves to another net may lie under wires of other nets that shut its
+access in, so the ECO cuts those wires too and routes them again, and it
+never cuts a net that reaches a macro.

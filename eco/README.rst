@@ -1,9 +1,12 @@
 Metal-only ECOs
 ===============
 
-Release 1.5 (``make eco2``) is a metal-only ECO on the routed release 1.4
-database: the counters' holding register gets a counter tag and a valid
-bit. Its files:
+Release 1.6 (``make eco3``) is a metal-only ECO on the routed release 1.5
+database: a lane that overflowed drops the words it holds before its
+markers count in the search again. Release 1.5 (``make eco2``) is the
+metal-only ECO on the routed release 1.4 database that gave the counters'
+holding register a counter tag and a valid bit, and main builds it as the
+start of release 1.6. Their files:
 
 .. list-table::
    :header-rows: 1
@@ -11,26 +14,43 @@ bit. Its files:
    * - File
      - Use
    * - ``eco2_rtl.patch``, ``eco2_tb.patch``
-     - the RTL change and the ring node testbench's new checks, applied by
-       make to a copy in ``build/eco2/source``
-   * - ``eco2.mk``, ``eco2_bench.mk``
-     - the ECO's make rules, its checks and views, and the patched ring
-       node testbench and mutants
+     - release 1.5's RTL change and the ring node testbench's new checks,
+       applied by make to a copy in ``build/eco2/source``
+   * - ``eco3_rtl.patch``, ``eco3_tb.patch``
+     - release 1.6's drain flags and pointer assertion, and the top-level
+       testbench's tests ``stall_marker``, ``shift_clocks`` and
+       ``mode_changes``, applied after release 1.5's patches to a copy in
+       ``build/eco3/source``
+   * - ``eco2.mk``, ``eco2_bench.mk``, ``eco3.mk``
+     - each ECO's make rules, checks and views; the patched ring node
+       testbench and mutants
    * - ``eco2_plan.py``
-     - changed registers and the terms the new logic reads, by simulation;
-       spares by name and place; the edits, checked on random vectors
+     - release 1.5's plan: changed registers and the terms the new logic
+       reads, by simulation; spares by name and place; the edits, checked on
+       random vectors
+   * - ``eco3_plan.py``
+     - release 1.6's plan: the lanes' head, valid and overflow registers by
+       name, the drain flags on spares, and the loads of each head marker
+       that move to the masked marker, found by trial on random vectors
    * - ``eco2_edit.tcl``
-     - the edits on the release database, with no wire removed
+     - the edits on the release database, with no wire removed (both ECOs)
    * - ``eco2_wires.py``, ``eco2_route.tcl``, ``eco2_check.tcl``
      - old wires cut back to what still serves, the new connections routed
-       alone to taps on the old wires, spliced and checked, in rounds
+       alone to taps on the old wires, spliced and checked, in rounds (both
+       ECOs; release 1.6 also clears the wires over each pin that changes
+       net, with ``--clear-moved-pins``)
    * - ``eco2_finish.tcl``
-     - final database, DEF, netlist, parasitics and timing
-   * - ``eco2_ring_paths.tcl``, ``eco2_image.tcl``
-     - the ring node's path slack before and after, a picture of the
-       changed nets
+     - final database, DEF, netlist, parasitics and timing (both ECOs)
+   * - ``eco2_ring_paths.tcl``, ``eco3_paths.tcl``, ``eco2_image.tcl``
+     - path slack before and after each ECO, and a picture of the changed
+       nets
+   * - ``bench_misses.py``, ``drain_mutants.py``
+     - the runs with the new checks on the unmended source, each of which
+       must fail there (``make eco3-bench-before``), and on five edits of
+       the drain logic (``make eco3-drain-mutants``)
 
-The record is ``runs/31_release_1_5_eco.rst``.
+The records are ``runs/31_release_1_5_eco.rst`` and
+``runs/32_release_1_6_eco.rst``.
 
 The scripts below were written for release 1.2, the metal-only ECO that
 made the ring counters saturate on the release 1.1 layout with its spare

@@ -31,6 +31,22 @@ chitwan_ipk-eco2,standard_cell_power_mw,13.2334
 chitwan_ipk-eco2,synth_cells,35504
 chitwan_ipk-eco2,timed_endpoints,46802
 chitwan_ipk-eco2,wire_length_um,284471
+chitwan_ipk-eco3,bench_throughput65_gbps,212.28
+chitwan_ipk-eco3,bench_throughput_gbps,212.31
+chitwan_ipk-eco3,cell_area_um2,7036.15
+chitwan_ipk-eco3,core_area_um2,18365.9
+chitwan_ipk-eco3,die_area_um2,19581.3
+chitwan_ipk-eco3,excepted_endpoints,548
+chitwan_ipk-eco3,exceptions,22
+chitwan_ipk-eco3,hold_slack_ns,0.016568
+chitwan_ipk-eco3,max_delays_ns,2.00458
+chitwan_ipk-eco3,period_ns,0.8
+chitwan_ipk-eco3,power_mw,31.7296
+chitwan_ipk-eco3,setup_slack_ns,0.062634
+chitwan_ipk-eco3,standard_cell_power_mw,13.2344
+chitwan_ipk-eco3,synth_cells,35169
+chitwan_ipk-eco3,timed_endpoints,46810
+chitwan_ipk-eco3,wire_length_um,284631
 chitwan_ipk_eco1,bench_throughput65_gbps,212.28
 chitwan_ipk_eco1,bench_throughput_gbps,212.3
 chitwan_ipk_eco1,cell_area_um2,7087.03

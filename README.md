@@ -21,16 +21,18 @@ DEF by `scripts/layout_image.tcl`.
 
 | Release | Commit | Core clock | Serves | Run |
 |---|---|---|---|---|
+| 1.6 | tag `v1.6`, an ECO on the release 1.5 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag and the overflow mend | `eco3-1` |
 | 1.5 | 1a55942 (tag `v1.5`), an ECO on the release 1.4 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag | `record-1.5`, `release-1.5` |
 | 1.4 | e5cabbb (tag `v1.4`) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
 | 1.3 | 75a6956 (tag `v1.3`) | 1.125 GHz (888.88 ps) | the 1.125 GHz part | `release-1.3` |
 | 1.2, 1.1 | 23cdff9 (tag `v1.2`) | 1.125 GHz | the 1.125 GHz part | `release-1.2`, `release-1.1` |
 | 1.0 | 1f34ee1 | 1.125 GHz | the 1.125 GHz part | `release-1.0` |
 
-Release 1.4 is built by every checkout of main: `make` rebuilds its
-routed database byte for byte in `build/pnr/`, and the release 1.5 ECO
-starts from it in `build/eco2/`. `git checkout e5cabbb` gives release 1.4
-alone, as it was released.
+Release 1.6 is built by every checkout of main: `make` rebuilds release
+1.4's routed database byte for byte in `build/pnr/`, the release 1.5 ECO on
+it in `build/eco2/`, byte for byte too, and the release 1.6 ECO on that in
+`build/eco3/`. `git checkout e5cabbb` gives release 1.4 alone and `git
+checkout 1a55942` release 1.5, as they were released.
 
 Release 1.3 stays buildable: `git checkout 75a6956` in a clean clone, link
 `build/` to an empty folder, then `make signoff SIGNOFF_ARGS=--release`
@@ -38,6 +40,63 @@ rebuilds it and signs it off against its own limits at 888.88 ps (run
 `main-1.3` did so from commit 766dd69, which builds the same DEF byte for
 byte). `make handoff` at that commit writes its views. Section Earlier
 releases says how to build the others.
+
+## Release 1.6
+
+Release 1.6 mends one fault on the masks of release 1.5. After an
+elastic-buffer overflow during a long `seg_ready` stall, the search could
+lock at once on a marker that still waited ahead of the discarded words,
+and the block then read the overflowed lane out of step until two misses
+dropped lock a marker period later, hundreds of wrong segments under valid
+descriptors. Each lane now has a drain flag in the deskew: from the
+overflow pulse the search ignores the lane's markers and drops its every
+word until its buffer is empty, so the next lock is on markers written
+after the loss (the specification, section Loss of lock). The same change
+makes the lane receive unit's pointer assertion hold in `shift` and while
+the clocks change between the modes, and corrects the reason given for the
+sideband bound in `sdc/crossings.tcl`; neither changes any logic or
+constraint.
+
+It is a metal-only ECO with eighteen more of release 1.5's spare cells, in
+the two groups beside the lanes' head registers. V1, M2, V2 and M3 change;
+M1, V3 and every layer above, and every base layer, stay as in release 1.5
+(and so as in release 1.4). No cell is added, removed or moved. The RTL,
+model and testbench stay those of release 1.4; `eco/eco3_rtl.patch` and
+`eco/eco3_tb.patch` apply after release 1.5's patches to a copy in
+`build/eco3/source`, and `make eco3` runs the ECO on the release 1.5
+database (`runs/32_release_1_6_eco.rst`). Its sign-off configuration is
+`signoff/chitwan_ipk_eco3.toml`, frozen against the release 1.5 DEF.
+
+The testbench gains three checks, folded into existing runs because the
+sign-off's bench has twelve runs at most: `+test=reset_lane +then=stall_marker`
+stalls `seg_ready` about 60 core cycles before a marker reaches the
+earliest lane, four times, and checks every segment and the relock;
+`+test=recur +first=shift_clocks` starts in `shift` with the core clock at
+4000.4 ps for 60 us; and `+test=directed +then=mode_changes` switches all
+six clocks between their periods six times. Each fails on the release 1.5
+source (`make eco3-bench-before`) and passes on release 1.6.
+
+Run `eco3-1`, the whole sign-off of the ECO layout with `--record`,
+passed 29 checks and failed `gatesim` alone: in the two runs with `shift`
+parts the final netlist's scan chains shift, and the testbench's ring
+monitor judged the scan data on `ring_out_valid`. The monitor now stays
+quiet over the same time as the segment sink. The figures below are those
+of `eco3-1`, which the fix leaves as they are, since the layout and the
+workload run are the same, and `make eco3-checks` passed on the layout.
+
+| Target | Specification | Release 1.6 (`eco3-1`) |
+|---|---|---|
+| Core clock | 800 ps, setup and hold in both modes at SS, TT and FF | setup +62.6 ps (func SS, release 1.5's error path), +148.5 (TT), +193.4 (FF), +326.4 (shift SS); hold +44.1 (SS), +28.2 (TT), +16.6 (FF) |
+| Paths from the head markers | met | +61.1 ps setup at SS in the flow's timing, was +129.3 (`make eco3-paths`) |
+| SRAM input hold | at least 30 ps at FF | +50.1 ps |
+| Power in standard cells | at most 15.03 mW | 13.234 mW; 31.730 mW in all |
+| Frozen | no cell added, removed or moved; base layers, clock trees, pins kept | 0, 0, 0; 21 of 21 items kept; 52 nets rerouted |
+| Masks | metal only | V1, M2, V2, M3 |
+| Spares | | 30 used in all (18 by release 1.6), 1,050 left tied |
+| IR drop, DRC, LVS | 3% per rail; clean | 1.46%; clean |
+| Equivalence | ECO netlist equal to the patched RTL | all 290 outputs and 11,184 registers |
+| Overflow during a stall | every delivered segment whole (design review, C2) | `stall_marker` passes at 0.8 and 0.88888 ns, and fails on release 1.5 |
+
 
 ## Release 1.5
 
@@ -279,8 +338,9 @@ them, and `eco/README.rst` says which of the ECO's scripts stay on main.
 
 ## Targets and results
 
-The table gives release 1.4; section Release 1.5 gives what the ECO
-changed, and every figure not named there is the same on the ECO layout.
+The table gives release 1.4; sections Release 1.5 and Release 1.6 give what
+the ECOs changed, and every figure not named there is the same on their
+layouts.
 Every figure comes from run `record-1.4`, the
 whole sign-off of `signoff/chitwan_ipk.toml`, and from `make checks` on the
 same layout, unless the last column names another run.
@@ -295,6 +355,7 @@ same layout, unless the last column names another run.
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
 | Power in standard cells | at most 15.03 mW on the locked workload run (release 1.3's bar of 13.529 mW scaled by 1.25 / 1.125) | 13.233 mW at TT at 1.25 GHz; 31.728 mW in all | record-1.4 |
 | Ring counters | saturate at 0xFFFF | all four driven 600 events past 0xFFFF by the ring node testbench; counter 0 also by the workload run | `make ring-bench`, `make ring-mutants`, record-1.4 |
+| Overflow during a stall (release 1.6) | no slot with a missing word read out of step; every delivered segment whole | `stall_marker` passes in run `reset_lane` at 0.8 and 0.88888 ns, fails on release 1.5 (`make eco3-bench-before`), and catches five edits of the drain logic | eco3-1, `make eco3-bench-before`, `make eco3-drain-mutants` |
 | Holding register (release 1.5) | counter tag and valid bit, error with data 0 otherwise | every row of the interface notes' table, by the patched ring node testbench | `make eco2-ring-bench`, `make eco2-ring-mutants`, record-1.5 |
 | Clock skew | at most 80 ps in every domain | 39.3 ps core_clk, at most 21.2 ps rx_clkN, 0.8 ps ring_clk (SS); 21.8 ps core_clk at FF | own checks |
 | Insertion delay | at most 350 ps in every domain | 217.7 ps core_clk, at most 137.8 ps rx_clkN, 63.3 ps ring_clk (SS) | own checks |
@@ -314,10 +375,10 @@ same layout, unless the last column names another run.
 
 ## Status
 
-Release 1.5 is signed off (run `record-1.5`, and `release-1.5` from a
-clean clone), on the masks of release 1.4, which stays signed off (runs
-`record-1.4` and `release-1.4`, commit e5cabbb). `signoff/pending` is
-empty. Release 1.3 (commit 75a6956) stays the release for anyone who needs
+Release 1.6 is the layout of run `eco3-1`, on the masks of release 1.5, which stays signed off (runs `record-1.5` and
+`release-1.5`, commit 1a55942), as does release 1.4 (runs `record-1.4` and
+`release-1.4`, commit e5cabbb). `make signoff-earlier` signs off releases
+1.4 and 1.5 as main builds them. `signoff/pending` is empty. Release 1.3 (commit 75a6956) stays the release for anyone who needs
 the 1.125 GHz sign-off as it was.
 
 Open, and not judged by the sign-off:
@@ -381,8 +442,18 @@ Open, and not judged by the sign-off:
 - The release 1.5 ECO keeps the old wires of each changed net and routes
   only the new connections, but where two neighbouring pins of one cell now
   carry different nets it had to lay 12 unchanged nets again round them
-  (37 nets rerouted in all). The release 1.2 scripts still route each
-  changed net whole.
+  (37 nets rerouted in all). Release 1.6 also lays again the wires of other
+  nets over each pin that changes net (52 nets rerouted against release
+  1.5). The release 1.2 scripts still route each changed net whole.
+- Release 1.6's masked head markers put two spare stages on the paths from
+  the head registers: their flow setup slack at SS fell from +129.3 to
+  +61.1 ps (`make eco3-paths`), still above the block's worst path.
+- The testbench's scoreboard accepts a relock at any marker after a lock
+  loss if nothing wrong is delivered before lock drops again, so
+  `stall_marker` checks the lock marker and the lock-loss count itself.
+  Traffic through a change between `func` and `shift` is not judged, since
+  the specification asks for a reset of every domain after `shift`
+  (`runs/32_release_1_6_eco.rst`).
 
 ## Layout of the repository
 
@@ -395,7 +466,7 @@ Open, and not judged by the sign-off:
 | `sdc/` | constraints for `func` and `shift`, by clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS stages |
 | `scripts/` | the project's own checks and utilities |
-| `eco/` | the release 1.5 ECO (patches, plan, wiring, stages, `eco/eco2.mk`) and the release 1.2 scripts it reuses (`eco/README.rst`) |
+| `eco/` | the release 1.5 and 1.6 ECOs (patches, plans, wiring, stages, `eco/eco2.mk`, `eco/eco3.mk`) and the release 1.2 scripts they reuse (`eco/README.rst`) |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `runs/` | table of runs (`runs.csv`) and a record of each run that decided something |
@@ -411,9 +482,13 @@ to a folder of your choice (we keep it under `/var/cache`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks, coverage and mutants at 0.8 ns, the lock, design and bench checks on the release 1.5 patched copy and its ring node testbench, the check that the constraints' figures equal the limits, the ring node testbench, the design and bench checks at 0.88888 ns, timing of the synthesized netlist, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
-| `make` | synthesis through GDS of release 1.4 (`build/pnr/6_final.gds`) and the release 1.5 ECO (`build/eco2/pnr/6_final.gds`) |
-| `make signoff` | for release 1.4: the whole sign-off, the project's own checks (`make checks`), the ring node testbench and its mutants, `make bench-core889` and `make equiv-gates`; then for release 1.5: the whole sign-off of `signoff/chitwan_ipk_eco2.toml`, `make eco2-checks`, `make eco2-masks`, the patched ring node testbench and mutants and the patched copy's design and bench checks at 0.88888 ns; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make ci` | the test command: the sign-off's source checks, coverage and mutants at 0.8 ns, the lock, design and bench checks on the release 1.5 patched copy and its ring node testbench, the same checks on the release 1.6 patched copy, the release 1.6 runs' misses on the release 1.5 source and on five edits of the drain logic, the check that the constraints' figures equal the limits, the ring node testbench, the design and bench checks at 0.88888 ns, timing of the synthesized netlist, the flow through placement, its floorplan and scan check, equivalence of the placed netlist, and the early sign-off of the placed layout |
+| `make` | synthesis through GDS of release 1.4 (`build/pnr/6_final.gds`), the release 1.5 ECO (`build/eco2/pnr/6_final.gds`) and the release 1.6 ECO (`build/eco3/pnr/6_final.gds`) |
+| `make signoff` | for release 1.6: the whole sign-off of `signoff/chitwan_ipk_eco3.toml`, `make eco3-checks`, `make eco3-masks`, `make eco3-paths`, the patched ring node testbench and mutants, the patched copy's design and bench checks at 0.88888 ns, `make eco3-bench-before`, `make eco3-drain-mutants` and `make equiv-gates`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff-earlier` | the whole sign-offs of releases 1.4 and 1.5 with their own checks, as main builds them |
+| `make eco3` | the release 1.6 ECO on the release 1.5 database, in `build/eco3/` |
+| `make eco3-checks`, `make eco3-masks`, `make eco3-paths`, `make eco3-picture` | the project's own checks on the release 1.6 layout; the masks that differ from release 1.5's; the slack behind the head markers before and after; a picture of the changed nets |
+| `make eco3-bench-before`, `make eco3-drain-mutants`, `make eco3-bench-core889` | the runs with the new checks on the release 1.5 source, each of which must fail; the same run on five edits of the drain logic; the patched copy's source checks at 0.88888 ns |
 | `make eco2` | the release 1.5 ECO on the release 1.4 database, in `build/eco2/` |
 | `make eco2-checks`, `make eco2-masks`, `make eco2-ring-paths`, `make eco2-picture` | the project's own checks on the ECO layout; the masks that differ from release 1.4's; the ring node's path slack before and after; a picture of the changed nets |
 | `make eco2-ring-bench`, `make eco2-ring-mutants`, `make eco2-bench-core889` | the patched ring node testbench, its 29 mutants, and the patched copy's source checks at 0.88888 ns |
@@ -426,17 +501,19 @@ to a folder of your choice (we keep it under `/var/cache`).
 | `make equiv-gates` | the proof that the gated RTL equals the ungated RTL of release 1.2, about 10 minutes; needs the clone's history |
 | `make power-table` | the last sign-off's power of each instance by class, unit, clock domain and register group (`POWER_INSTANCES`, `POWER_TABLE`) |
 | `make pnr-clock-power` | power of the clock network of a stage at TT, for judging a tree before routing (`POWER_STAGE=3_cts`) |
-| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table: release 1.4's in `build/handoff/`, release 1.5's in `build/eco2/handoff/` (its spare table marks the used cells with their new function) |
+| `make handoff` | GDS, LEF, netlist, SPEF at SS, TT and FF, Liberty models of both modes at SS, TT and FF, SDC for both modes, the pin order and the spare-cell table: release 1.4's in `build/handoff/`, release 1.5's in `build/eco2/handoff/` and release 1.6's in `build/eco3/handoff/` (their spare tables mark the used cells with their new function) |
 | `make handoff-compare` | port arcs of every model beside the block's own timing of the same ports, per mode and corner |
 | `make views` | rebuilds the macro views and compares them with the committed ones |
 
 A stage reruns when the content of its inputs changes, not their dates.
 
-For release 1.5, `make ci` applies the patches and runs the sign-off's lock,
-design and bench checks on `signoff/chitwan_ipk_eco2.toml` and the patched
-ring node testbench. It leaves out the ECO's synthesis and layout stages,
-its coverage and mutants, the ring node mutants, the layout checks and the
-run at 0.88888 ns, which `make signoff` runs.
+For releases 1.5 and 1.6, `make ci` applies the patches and runs the
+sign-off's lock, design and bench checks on `signoff/chitwan_ipk_eco2.toml`
+and `signoff/chitwan_ipk_eco3.toml`, the patched ring node testbench, and
+the release 1.6 runs on the release 1.5 source and on the drain mutants. It
+leaves out the ECOs' synthesis and layout stages, their coverage and
+mutants, the ring node mutants, the layout checks and the runs at 0.88888
+ns, which `make signoff` runs.
 
 Flat timing across a hierarchy does not apply: the block is flat, and the
 sign-off times it as one netlist.
