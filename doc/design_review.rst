@@ -181,7 +181,7 @@ Second review
        markers written after the lost words.
      - ``stall_marker``, ``overflow``, ``ready``
      - met from release 1.6: ``stall_marker`` passes on the release 1.6
-       source (eco3-1) and fails on release 1.5's
+       source (release-1.6) and fails on release 1.5's
        (``make eco3-bench-before``); ``overflow`` and ``ready`` pass
        (signoff-1)
    * - C3

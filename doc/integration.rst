@@ -59,8 +59,10 @@ holds before its markers count again (the specification, section Loss of
 lock). V1, M2, V2 and M3 differ; every base layer, M1, V3 and every layer
 above, the pins, the places and the clock trees are those of release 1.5,
 and so of release 1.4. ``make handoff`` writes release 1.6's views in
-``build/eco3/handoff/`` from the ECO layout, and its sign-off figures name
-run ``eco3-1``.
+``build/eco3/handoff/`` from the ECO layout, and ``make handoff-compare``
+matched every arc of both modes at SS, TT and FF there (run
+``release-1.6``). Its sign-off figures name runs ``eco3-1`` and
+``release-1.6``.
 
 The floorplan fixes the pin order, so the order holds for every build of
 this netlist. Pin positions, cell placement and timing belong to the build

@@ -229,3 +229,37 @@ Not checked or left open
 - In ``shift`` the sideband clock gates are open, so traffic through a
   change of mode is not judged; the checks resume after the reset of every
   domain that the specification asks for.
+- ``stall_marker`` runs one seed in one host run, and ``mode_changes``
+  detects the old assertion only for some clock phases at the switches
+  (seed 10 of the host run fails at both periods). A clock edge that lands
+  exactly on the switch instant is placed by floating-point rounding, so a
+  seed's outcome can depend on the start time of the part. Both misses of
+  the assertion show in RTL alone, since the netlist has no assertions.
+- A part named in ``+first`` or ``+then`` with a malformed seed runs with
+  seed 0 and no failure.
+
+Release run
+-----------
+
+Run ``release-1.6``: a clean clone of commit 4984088 (tag ``v1.6``) with an
+empty build folder, an empty ``HOME`` and ``FLOW_HOME`` unset, then ``make
+signoff SIGNOFF_ARGS=--release`` and ``make handoff handoff-compare``.
+
+- The DEFs of releases 1.4, 1.5 and 1.6 rebuilt byte for byte (sha256
+  prefixes 10a7d7ec47c65fc9, 2707715cbe76ee69, 3e010a73e01c55e6).
+- ``SIGNOFF PASS chitwan_ipk-eco3: 31 passed; not applicable: antenna,
+  levels, faults``, with gatesim 24 of 24 and the record check 18 of 18
+  against ``eco3-1``. Every figure equals ``eco3-1``'s.
+- The other nine steps passed: ``make eco3-checks``, ``eco3-masks``,
+  ``eco3-paths``, ``eco2-ring-bench``, ``eco2-ring-mutants``,
+  ``eco3-bench-core889`` (design and bench at 0.88888 ns),
+  ``eco3-bench-before``, ``eco3-drain-mutants`` and ``equiv-gates``; 58.5
+  minutes in all.
+- ``make handoff-compare`` matched 32 of 32 arcs in each functional model
+  and 48 of 48 in each shift model, at SS, TT and FF, for releases 1.4, 1.5
+  and 1.6.
+
+Run ``ci-23``: ``.ci/run`` on a clean clone of commit 4984088 with an empty
+``HOME`` passed 15 of 15 steps in 13.0 minutes, the release 1.6 source
+checks, ``make eco3-bench-before`` and ``make eco3-drain-mutants`` among
+them.

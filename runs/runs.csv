@@ -82,3 +82,5 @@ release-1.5,make signoff --release from a clean checkout of 1a55942 with FLOW_HO
 ci-22,.ci/run on a clean checkout of 1a55942 with an empty HOME,32,,,,,,,,runs/31_release_1_5_eco.rst
 eco3-pre,signoff of the release 1.6 ECO layout without the function group (failed power and ir on an unfinished testbench patch),32,+62.6,0,+16.6,0,0,41365,7036,runs/32_release_1_6_eco.rst
 eco3-1,signoff all --record on the release 1.6 ECO layout (failed only gatesim: ring monitor in shift),32,+62.6,0,+16.6,0,0,41365,7036,runs/32_release_1_6_eco.rst
+release-1.6,make signoff --release from a clean checkout of 4984088 with FLOW_HOME unset (the release 1.6 ECO),32,+62.6,0,+16.6,0,0,41365,7036,runs/32_release_1_6_eco.rst
+ci-23,.ci/run on a clean checkout of 4984088 with an empty HOME,32,,,,,,,,runs/32_release_1_6_eco.rst

@@ -21,7 +21,7 @@ DEF by `scripts/layout_image.tcl`.
 
 | Release | Commit | Core clock | Serves | Run |
 |---|---|---|---|---|
-| 1.6 | tag `v1.6`, an ECO on the release 1.5 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag and the overflow mend | `eco3-1` |
+| 1.6 | 4984088 (tag `v1.6`), an ECO on the release 1.5 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag and the overflow mend | `eco3-1`, `release-1.6` |
 | 1.5 | 1a55942 (tag `v1.5`), an ECO on the release 1.4 masks | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part, with the counter tag | `record-1.5`, `release-1.5` |
 | 1.4 | e5cabbb (tag `v1.4`) | 1.25 GHz (800 ps), signed off at 800 ps | the 1.25 GHz part and the 1.125 GHz part | `release-1.4` |
 | 1.3 | 75a6956 (tag `v1.3`) | 1.125 GHz (888.88 ps) | the 1.125 GHz part | `release-1.3` |
@@ -83,6 +83,16 @@ monitor judged the scan data on `ring_out_valid`. The monitor now stays
 quiet over the same time as the segment sink. The figures below are those
 of `eco3-1`, which the fix leaves as they are, since the layout and the
 workload run are the same, and `make eco3-checks` passed on the layout.
+
+Release 1.6 is commit 4984088 (tag `v1.6`). From a clean clone of it, with
+an empty build folder, an empty `HOME` and `FLOW_HOME` unset, `make signoff
+SIGNOFF_ARGS=--release` rebuilt releases 1.4, 1.5 and 1.6, the DEFs byte
+for byte those of main (sha256 prefixes 10a7d7ec47c65fc9, 2707715cbe76ee69,
+3e010a73e01c55e6), and gave **SIGNOFF PASS** with 31 checks, gatesim 24 of
+24 and the record check 18 of 18 against `eco3-1`; all ten steps passed, in
+58.5 minutes (run `release-1.6`). `make handoff handoff-compare` then
+matched every arc of the functional and shift models at SS, TT and FF of
+all three releases (32 and 48 arcs a model).
 
 | Target | Specification | Release 1.6 (`eco3-1`) |
 |---|---|---|
@@ -355,7 +365,7 @@ same layout, unless the last column names another run.
 | Latency | at most 8 core cycles, buffer read to segment | 7 by construction (pipeline cycles 0 to 6) | `doc/spec.rst` |
 | Power in standard cells | at most 15.03 mW on the locked workload run (release 1.3's bar of 13.529 mW scaled by 1.25 / 1.125) | 13.233 mW at TT at 1.25 GHz; 31.728 mW in all | record-1.4 |
 | Ring counters | saturate at 0xFFFF | all four driven 600 events past 0xFFFF by the ring node testbench; counter 0 also by the workload run | `make ring-bench`, `make ring-mutants`, record-1.4 |
-| Overflow during a stall (release 1.6) | no slot with a missing word read out of step; every delivered segment whole | `stall_marker` passes in run `reset_lane` at 0.8 and 0.88888 ns, fails on release 1.5 (`make eco3-bench-before`), and catches five edits of the drain logic | eco3-1, `make eco3-bench-before`, `make eco3-drain-mutants` |
+| Overflow during a stall (release 1.6) | no slot with a missing word read out of step; every delivered segment whole | `stall_marker` passes in run `reset_lane` at 0.8 and 0.88888 ns, fails on release 1.5 (`make eco3-bench-before`), and catches five edits of the drain logic | release-1.6, `make eco3-bench-before`, `make eco3-drain-mutants` |
 | Holding register (release 1.5) | counter tag and valid bit, error with data 0 otherwise | every row of the interface notes' table, by the patched ring node testbench | `make eco2-ring-bench`, `make eco2-ring-mutants`, record-1.5 |
 | Clock skew | at most 80 ps in every domain | 39.3 ps core_clk, at most 21.2 ps rx_clkN, 0.8 ps ring_clk (SS); 21.8 ps core_clk at FF | own checks |
 | Insertion delay | at most 350 ps in every domain | 217.7 ps core_clk, at most 137.8 ps rx_clkN, 63.3 ps ring_clk (SS) | own checks |
@@ -375,10 +385,12 @@ same layout, unless the last column names another run.
 
 ## Status
 
-Release 1.6 is the layout of run `eco3-1`, on the masks of release 1.5, which stays signed off (runs `record-1.5` and
-`release-1.5`, commit 1a55942), as does release 1.4 (runs `record-1.4` and
-`release-1.4`, commit e5cabbb). `make signoff-earlier` signs off releases
-1.4 and 1.5 as main builds them. `signoff/pending` is empty. Release 1.3 (commit 75a6956) stays the release for anyone who needs
+Release 1.6 is signed off by run `release-1.6` from a clean clone of
+commit 4984088, on the masks of release 1.5, which stays signed off (runs
+`record-1.5` and `release-1.5`, commit 1a55942), as does release 1.4 (runs
+`record-1.4` and `release-1.4`, commit e5cabbb). `make signoff-earlier`
+signs off releases 1.4 and 1.5 as main builds them. `signoff/pending` is
+empty. Release 1.3 (commit 75a6956) stays the release for anyone who needs
 the 1.125 GHz sign-off as it was.
 
 Open, and not judged by the sign-off:
