@@ -176,9 +176,9 @@ Second review
      - The queue has 8 entries and a slot is issued only when the free
        entries cover the slots in flight. An overflowing elastic buffer
        discards the newest word and counts, and lock drops before a slot
-       with a missing word is read. From release 1.6 the search first drops
-       every word that the overflowed lane holds, so the next lock is on
-       markers written after the lost words.
+       with a missing word is read. The search then first drops every word
+       of the overflowed lane until its buffer is empty, so the next lock
+       is on markers written after the loss.
      - ``stall_marker``, ``overflow``, ``ready``
      - met from release 1.6: ``stall_marker`` passes on the release 1.6
        source (release-1.6) and fails on release 1.5's

@@ -167,13 +167,11 @@ reset and when the core is reset. Dropping lock:
   zero state and drops bytes until a packet start,
 * and starts a new search.
 
-After an overflow, from release 1.6, the search first drops every word that
-the overflowed lane still holds and counts that lane's markers only from the
-first word written after the lost ones, so the block locks only on markers
-written after the loss. The drain takes at most about 250 core cycles.
-Releases 1.5 and before can lock at once on a marker that waited ahead of
-the lost words, and then read that lane out of step until two misses drop
-lock a marker period later.
+After an overflow the search first drops every word of the overflowed lane
+until its buffer is empty, at most about 250 core cycles, markers that arrive
+in that time included, so the block locks only on markers written after the
+loss. Lock then comes at the first marker slot after the drain, within two
+marker periods of the loss.
 
 Segments already in the segment queue are still delivered. A packet that was
 open when lock dropped is never completed: its later bytes are dropped, and

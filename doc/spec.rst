@@ -265,21 +265,19 @@ read in locked order. The toggle reaches the core in about three core
 cycles, so lock drops long before that.
 
 The search that follows must not align the lanes on a marker written before
-the lost words, or the lane would be read short of them. From release 1.6,
-the deskew therefore sets the lane's drain flag at the overflow pulse. While it is set, the
-search ignores the lane's markers and drops every word the lane holds, and
-the flag clears in the first cycle in which the lane shows no head. The
-write pointer stopped a lane cycle before the toggle moved, so the core's
-copy of it is past the lost words when the pulse arrives, and the buffer
-shows no head only once every word written before them has gone. The core
-reads faster than a lane writes, so the drain takes at most about 250 core
-cycles (64 words at a net 0.26 to 0.34 words per cycle), well within a
-marker period, and the next lock is on markers written after the loss. The
-flag changes nothing while the block is locked, because the pulse that sets
-it drops lock in the same cycle. Releases 1.5 and before have no drain flag.
-There a marker that waits ahead of the lost words can align the lanes at
-once, and the slots after it are read with that lane out of step until two
-misses drop lock a marker period later.
+the lost words, or the lane would be read short of them. The deskew
+therefore sets the lane's drain flag at the overflow pulse. While it is set,
+the search ignores the lane's markers and drops every word the lane holds,
+markers that arrive while it drains included, and the flag clears in the
+first cycle in which the lane shows no head. The write pointer stopped a
+lane cycle before the toggle moved, so the core's copy of it is past the
+lost words when the pulse arrives, and the buffer shows no head only once
+every word written before them has gone. The core reads faster than a lane
+writes, so the drain takes at most about 250 core cycles (64 words at a net
+0.26 to 0.34 words per cycle), well within a marker period, and the next
+lock is on markers written after the loss, at the first marker slot after
+the drain. The flag changes nothing while the block is locked, because the
+pulse that sets it drops lock in the same cycle.
 
 Segment queue and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,12 +948,14 @@ dont_touch for the next fix.
 
 Release 1.6 mends one fault after the masks of release 1.5, on every
 instance, as a metal-only ECO on the release 1.5 layout with its spare
-cells: after an elastic-buffer overflow the search could lock on a marker
-that waited ahead of the lost words and read the lane out of step. Each
-lane now has a drain flag (section Loss of lock). Its RTL change is a
-second patch on the copy that carries release 1.5's. The same patch makes
-the lane receive unit's pointer assertion hold in ``shift`` and while the
-clocks change between modes, which changes no logic.
+cells. In release 1.5 and before, after an elastic-buffer overflow the
+search could lock at once on a marker that waited ahead of the lost words,
+and the slots after it were read with that lane out of step until two misses
+dropped lock a marker period later. Each lane now has a drain flag (section
+Loss of lock). Its RTL change is a second patch on the copy that carries
+release 1.5's. The same patch makes the lane receive unit's pointer
+assertion hold in ``shift`` and while the clocks change between modes, which
+changes no logic.
 
 The four drain flags are spare ``DFFHQNx1`` cells in the two spare groups
 nearest the lanes' head registers, two lanes to a group. A flag's next

@@ -43,19 +43,13 @@ releases says how to build the others.
 
 ## Release 1.6
 
-Release 1.6 mends one fault on the masks of release 1.5. After an
-elastic-buffer overflow during a long `seg_ready` stall, the search could
-lock at once on a marker that still waited ahead of the discarded words,
-and the block then read the overflowed lane out of step until two misses
-dropped lock a marker period later, hundreds of wrong segments under valid
-descriptors. Each lane now has a drain flag in the deskew: from the
-overflow pulse the search ignores the lane's markers and drops its every
-word until its buffer is empty, so the next lock is on markers written
-after the loss (the specification, section Loss of lock). The same change
-makes the lane receive unit's pointer assertion hold in `shift` and while
-the clocks change between the modes, and corrects the reason given for the
-sideband bound in `sdc/crossings.tcl`; neither changes any logic or
-constraint.
+Release 1.6 mends one fault on the masks of release 1.5, the lock after an
+elastic-buffer overflow that the specification describes in section
+Releases. Each lane now has a drain flag in the deskew (the specification,
+section Loss of lock). The same change makes the lane receive unit's pointer
+assertion hold in `shift` and while the clocks change between the modes, and
+corrects the reason given for the sideband bound in `sdc/crossings.tcl`;
+neither changes any logic or constraint.
 
 It is a metal-only ECO with eighteen more of release 1.5's spare cells, in
 the two groups beside the lanes' head registers. V1, M2, V2 and M3 change;
