@@ -263,3 +263,8 @@ Run ``ci-23``: ``.ci/run`` on a clean clone of commit 4984088 with an empty
 ``HOME`` passed 15 of 15 steps in 13.0 minutes, the release 1.6 source
 checks, ``make eco3-bench-before`` and ``make eco3-drain-mutants`` among
 them.
+
+Run ``ci-24``: ``.ci/run`` on a clean clone of commit 44df632, which changes
+documents alone after 9d233d5 (the lock after an overflow, and the release
+1.5 fault told once in the specification), with an empty ``HOME`` passed 15
+of 15 steps in 12.9 minutes. No layout or sign-off run was made for it.

@@ -84,3 +84,4 @@ eco3-pre,signoff of the release 1.6 ECO layout without the function group (faile
 eco3-1,signoff all --record on the release 1.6 ECO layout (failed only gatesim: ring monitor in shift),32,+62.6,0,+16.6,0,0,41365,7036,runs/32_release_1_6_eco.rst
 release-1.6,make signoff --release from a clean checkout of 4984088 with FLOW_HOME unset (the release 1.6 ECO),32,+62.6,0,+16.6,0,0,41365,7036,runs/32_release_1_6_eco.rst
 ci-23,.ci/run on a clean checkout of 4984088 with an empty HOME,32,,,,,,,,runs/32_release_1_6_eco.rst
+ci-24,.ci/run on a clean checkout of 44df632 with an empty HOME (documents only since 9d233d5),32,,,,,,,,runs/32_release_1_6_eco.rst
